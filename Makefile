@@ -1,0 +1,4 @@
+.PHONY: all
+all:
+
+include tools/sim.mk
