@@ -1,0 +1,147 @@
+module mts_slice_control (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        ring_clk,
+    input  wire        ring_rst,
+    input  wire [1:0]  slice_id,
+    input  wire [47:0] ring_in,
+    output wire [47:0] ring_out,
+    input  wire [3:0]  group_valid,
+    input  wire [3:0]  group_drop,
+    input  wire        group_conflict
+);
+
+    localparam [1:0] OP_WRITE = 2'd1;
+    localparam [1:0] OP_READ  = 2'd2;
+
+    localparam [9:0] ADDR_CTRL   = 10'h000;
+    localparam [9:0] ADDR_EVENTS = 10'h001;
+
+    // core side
+    reg         core_active;
+    reg  [1:0]  event_select;
+    reg  [31:0] events;
+    reg  [2:0]  event_step;
+    wire [2:0]  copies;
+    wire [2:0]  drops;
+    wire        capture;
+
+    // ring side
+    reg  [31:0] ctrl;
+    reg         active_last;
+    wire        active;
+    wire        reload;
+    wire        busy;
+    wire [9:0]  reg_addr;
+    wire [31:0] reg_wdata;
+    wire        reg_write;
+    wire        reg_accept;
+    wire [31:0] reg_rdata;
+    wire [1:0]  op;
+    wire [31:0] events_seen;
+
+    // core active level
+    always @(posedge clk) begin
+        if (rst) begin
+            core_active <= 1'b0;
+        end else begin
+            core_active <= 1'b1;
+        end
+    end
+
+    mts_sync2 u_active_sync (
+        .clk (ring_clk),
+        .rst (ring_rst),
+        .d   (core_active),
+        .q   (active)
+    );
+
+    always @(posedge ring_clk) begin
+        if (ring_rst) begin
+            active_last <= 1'b0;
+        end else begin
+            active_last <= active;
+        end
+    end
+
+    assign reload = active && !active_last;
+
+    // ring node and registers
+    mts_ring_node u_node (
+        .ring_clk   (ring_clk),
+        .ring_rst   (ring_rst),
+        .node_id    ({2'd0, slice_id} + 4'd2),
+        .ring_in    (ring_in),
+        .ring_out   (ring_out),
+        .reg_addr   (reg_addr),
+        .reg_wdata  (reg_wdata),
+        .reg_write  (reg_write),
+        .reg_accept (reg_accept),
+        .reg_rdata  (reg_rdata)
+    );
+
+    assign op = ring_in[47:46];
+
+    // CTRL holds still while a transfer is open, because the core samples it on capture
+    assign reg_accept = active && ((reg_addr == ADDR_CTRL && (op == OP_READ || (op == OP_WRITE && !busy))) || (reg_addr == ADDR_EVENTS && op == OP_READ));
+    assign reg_rdata  = reg_addr == ADDR_CTRL ? ctrl : events_seen;
+
+    always @(posedge ring_clk) begin
+        if (ring_rst) begin
+            ctrl <= 32'd0;
+        end else if (reg_write && reg_addr == ADDR_CTRL) begin
+            ctrl <= reg_wdata;
+        end
+    end
+
+    // configuration to the core
+    mts_cdc_config u_config (
+        .ring_clk (ring_clk),
+        .ring_rst (ring_rst),
+        .start    (reload || (reg_write && reg_addr == ADDR_CTRL)),
+        .busy     (busy),
+        .clk      (clk),
+        .rst      (rst),
+        .capture  (capture),
+        .loaded   ()
+    );
+
+    // event counter
+    assign copies = {2'd0, group_valid[0] && !group_drop[0]} + {2'd0, group_valid[1] && !group_drop[1]} + {2'd0, group_valid[2] && !group_drop[2]} + {2'd0, group_valid[3] && !group_drop[3]};
+    assign drops  = {2'd0, group_valid[0] && group_drop[0]} + {2'd0, group_valid[1] && group_drop[1]} + {2'd0, group_valid[2] && group_drop[2]} + {2'd0, group_valid[3] && group_drop[3]};
+
+    always @* begin
+        case (event_select)
+            2'd0:    event_step = copies + drops;
+            2'd1:    event_step = copies;
+            2'd2:    event_step = drops;
+            default: event_step = {2'd0, group_conflict};
+        endcase
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            event_select <= 2'd0;
+            events       <= 32'd0;
+        end else if (capture && ctrl[2:1] != event_select) begin
+            event_select <= ctrl[2:1];
+            events       <= 32'd0;
+        end else begin
+            events <= events + {29'd0, event_step};
+        end
+    end
+
+    // event count to the ring
+    mts_cdc_bus #(
+        .WIDTH (32)
+    ) u_events (
+        .src_clk    (clk),
+        .src_rst    (rst),
+        .src_data   (events),
+        .dst_clk    (ring_clk),
+        .dst_rst    (ring_rst),
+        .dst_data   (events_seen),
+        .dst_loaded ()
+    );
+
+endmodule

@@ -1,0 +1,114 @@
+module mts_slice_fifo (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        scan_en,
+    input  wire        push,
+    input  wire [42:0] push_entry,
+    input  wire        pop,
+    output reg         head_valid,
+    output reg  [42:0] head,
+    output reg         second_valid,
+    output wire [31:0] second_key,
+    output reg         credit
+);
+
+    localparam BODY = 14;
+
+    reg  [4:0]      count;
+    reg  [BODY-1:0] body_read;
+    reg  [BODY-1:0] body_write;
+    reg  [42:0]     second;
+    wire [42:0]     body_chain [0:BODY];
+
+    wire [4:0]      kept;
+    wire [4:0]      count_next;
+    wire            head_from_second;
+    wire            head_from_push;
+    wire            second_from_body;
+    wire            second_from_push;
+    wire            body_push;
+    wire            storage_enable;
+    wire            storage_clk;
+
+    assign second_key       = second[31:0];
+    assign kept             = count - {4'd0, pop};
+    assign count_next       = kept + {4'd0, push};
+    assign head_from_second = pop && second_valid;
+    assign head_from_push   = push && kept == 5'd0;
+    assign second_from_body = pop && count >= 5'd3;
+    assign second_from_push = push && kept == 5'd1;
+    assign body_push        = push && kept >= 5'd2;
+
+    genvar n;
+
+    // occupancy, and one-hot pointers into the body
+    always @(posedge clk) begin
+        if (rst) begin
+            count        <= 5'd0;
+            head_valid   <= 1'b0;
+            second_valid <= 1'b0;
+            body_read    <= {{BODY-1{1'b0}}, 1'b1};
+            body_write   <= {{BODY-1{1'b0}}, 1'b1};
+            credit       <= 1'b0;
+        end else begin
+            count        <= count_next;
+            head_valid   <= count_next != 5'd0;
+            second_valid <= count_next >= 5'd2;
+            credit       <= pop;
+            if (second_from_body) begin
+                body_read <= {body_read[BODY-2:0], body_read[BODY-1]};
+            end
+            if (body_push) begin
+                body_write <= {body_write[BODY-2:0], body_write[BODY-1]};
+            end
+        end
+    end
+
+    // the pop comes late from the merge, so the gate opens whenever a key is held or arrives
+    assign storage_enable = push || head_valid;
+
+    mts_clock_gate u_storage_gate (
+        .clk     (clk),
+        .enable  (storage_enable),
+        .scan_en (scan_en),
+        .gclk    (storage_clk)
+    );
+
+    // head, second and body entries
+    always @(posedge storage_clk) begin
+        if (head_from_second) begin
+            head <= second;
+        end else if (head_from_push) begin
+            head <= push_entry;
+        end
+        if (second_from_body) begin
+            second <= body_chain[BODY];
+        end else if (second_from_push) begin
+            second <= push_entry;
+        end
+    end
+
+    assign body_chain[0] = 43'd0;
+
+    generate
+        for (n = 0; n < BODY; n = n + 1) begin : g_body
+            reg [42:0] entry;
+
+            always @(posedge storage_clk) begin
+                if (body_push && body_write[n]) begin
+                    entry <= push_entry;
+                end
+            end
+
+            assign body_chain[n+1] = body_chain[n] | ({43{body_read[n]}} & entry);
+        end
+    endgenerate
+
+    // the hub holds 16 credits for this FIFO, so it never sends into a full one
+    always @(posedge clk) begin
+        if (!rst) begin
+            assert (!(push && !pop && count == 5'd16));
+        end
+    end
+
+endmodule
