@@ -44,7 +44,10 @@ Reset of ``clk`` alone:
 - All sequence numbers and gap counts restart from zero. Status counters restart from zero.
 - The configuration registers keep their values, because they live in the ring domain.
 - Ring accesses to core registers (the table below) are refused while the core is in reset and
-  until its configuration is reloaded. Refused words pass the node unchanged.
+  until the node sees the core active again and the reload of the configuration has ended. The
+  core domain shows itself active 64 cycles after its synchronized reset ends, so that even a
+  reset shorter than a ``ring_clk`` cycle is seen by the ring domain, and the reload takes about
+  five ``ring_clk`` cycles more. Refused words pass the node unchanged.
 
 Reset of ``ring_clk`` alone:
 
@@ -54,6 +57,8 @@ Reset of ``ring_clk`` alone:
   about 60 ns (four ``ring_clk`` cycles and a few ``clk`` cycles) while traffic goes on. Copies that
   pass I2 after that use the default arrival correction.
 - Ring-domain copies of the status counters are cleared and refreshed again within about 60 ns.
+- Accesses to core registers are refused until the node sees the core active and the reload of
+  the defaults has ended, about 60 ns after the reset ends.
 - The core-domain data path is not affected.
 
 Mode ports
@@ -287,7 +292,8 @@ The order is fixed by the slice from the two oldest keys of each pipe's FIFO:
 
 - Each FIFO is in acceptance order, and a pipe's keys always leave its FIFO in that order.
 - Keys compare by ordering key, modulo 4 s: key a is older than key b when
-  ``(b - a) mod 2^32`` lies in 1 to 2^31 - 1.
+  ``(b - a) mod 2^32`` lies in 1 to 2^31 - 1. Two heads exactly 2^31 apart, which the window
+  rules out, go in pipe order.
 - A FIFO's second key counts as young as the younger of itself and its head, so a head always
   goes first.
 - A head is numbered only when no other FIFO's head or second key is strictly older than it.
@@ -400,8 +406,10 @@ node does not have, a write to a read-only register, and any refused access pass
      - RO, core
      - 0
      - Slice event count: keys numbered (``CTRL[2:1]`` = 0), copies numbered (1), drop markers
-       numbered (2), groups ended by a bank conflict (3). Cleared when a new event selection
-       reaches the core. Wraps.
+       numbered (2), groups ended by a bank conflict (3). Counted at the group register. A group
+       ends by a bank conflict when the first head left out, in order, conflicts with an earlier
+       head and is neither blocked by a second key nor beyond the lane limit. Cleared when a new
+       event selection reaches the core, and that cycle's events are not counted. Wraps.
 
 Registers marked core live in the ring domain and have a copy in, or come from, the ``clk``
 domain:
@@ -414,8 +422,9 @@ domain:
 - Status registers (``RANGE_ERR_PN``, ``HEADERS_PN``, ``EVENTS``) are read from a ring-domain
   copy that the core refreshes about every 40 ns. A read is answered within the node's cycle and
   can be up to about 60 ns old.
-- Every access to a core register is refused while the ``clk`` domain is in reset or has not yet
-  reloaded its configuration.
+- Every access to a core register is refused while the ``clk`` domain is in reset, as above.
+  Status reads in the first 60 ns after a reset of ``clk`` can still return values from before
+  it.
 
 Partition boundaries
 --------------------

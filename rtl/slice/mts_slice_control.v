@@ -18,7 +18,6 @@ module mts_slice_control (
     localparam [9:0] ADDR_EVENTS = 10'h001;
 
     // core side
-    reg         core_active;
     reg  [1:0]  event_select;
     reg  [31:0] events;
     reg  [2:0]  event_step;
@@ -28,9 +27,7 @@ module mts_slice_control (
 
     // ring side
     reg  [31:0] ctrl;
-    reg         active_last;
-    wire        active;
-    wire        reload;
+    wire        core_ready;
     wire        busy;
     wire [9:0]  reg_addr;
     wire [31:0] reg_wdata;
@@ -39,32 +36,6 @@ module mts_slice_control (
     wire [31:0] reg_rdata;
     wire [1:0]  op;
     wire [31:0] events_seen;
-
-    // core active level
-    always @(posedge clk) begin
-        if (rst) begin
-            core_active <= 1'b0;
-        end else begin
-            core_active <= 1'b1;
-        end
-    end
-
-    mts_sync2 u_active_sync (
-        .clk (ring_clk),
-        .rst (ring_rst),
-        .d   (core_active),
-        .q   (active)
-    );
-
-    always @(posedge ring_clk) begin
-        if (ring_rst) begin
-            active_last <= 1'b0;
-        end else begin
-            active_last <= active;
-        end
-    end
-
-    assign reload = active && !active_last;
 
     // ring node and registers
     mts_ring_node u_node (
@@ -83,7 +54,7 @@ module mts_slice_control (
     assign op = ring_in[47:46];
 
     // CTRL holds still while a transfer is open, because the core samples it on capture
-    assign reg_accept = active && ((reg_addr == ADDR_CTRL && (op == OP_READ || (op == OP_WRITE && !busy))) || (reg_addr == ADDR_EVENTS && op == OP_READ));
+    assign reg_accept = core_ready && ((reg_addr == ADDR_CTRL && (op == OP_READ || (op == OP_WRITE && !busy))) || (reg_addr == ADDR_EVENTS && op == OP_READ));
     assign reg_rdata  = reg_addr == ADDR_CTRL ? ctrl : events_seen;
 
     always @(posedge ring_clk) begin
@@ -96,14 +67,15 @@ module mts_slice_control (
 
     // configuration to the core
     mts_cdc_config u_config (
-        .ring_clk (ring_clk),
-        .ring_rst (ring_rst),
-        .start    (reload || (reg_write && reg_addr == ADDR_CTRL)),
-        .busy     (busy),
-        .clk      (clk),
-        .rst      (rst),
-        .capture  (capture),
-        .loaded   ()
+        .ring_clk   (ring_clk),
+        .ring_rst   (ring_rst),
+        .write      (reg_write && reg_addr == ADDR_CTRL),
+        .busy       (busy),
+        .core_ready (core_ready),
+        .clk        (clk),
+        .rst        (rst),
+        .capture    (capture),
+        .loaded     ()
     );
 
     // event counter

@@ -513,7 +513,7 @@ module mts_slice_unit_tb;
         ring_rst_n = 1'b1;
         wait (!dut.ring_rst);
         ring_expect(2'd2, 10'h000, 32'd0, 1'b0, 32'd0, "CTRL read in the first cycle after a ring reset");
-        repeat (4) @(posedge ring_clk);
+        repeat (10) @(posedge ring_clk);
         ring_expect(2'd2, 10'h000, 32'd0, 1'b1, 32'd0, "CTRL read after a ring reset");
         drain();
         ring_expect(2'd1, 10'h000, 32'h0000_0002, 1'b1, 32'h0000_0002, "CTRL select copies");
