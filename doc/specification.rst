@@ -84,8 +84,8 @@ stage ends in a register. Each pipe has its own copy of the ingress and egress.
      - Work
    * - 0
      - port
-     - ``pN_desc_valid`` and ``pN_desc_ready`` high. A leaf clock gate enabled by the two opens the
-       I1 register.
+     - ``pN_desc_valid`` and ``pN_desc_ready`` high. A leaf clock gate for each of the two skid
+       entries, enabled by the two and the entry's write pointer, opens that entry.
    * - 1
      - I1
      - Skid buffer of two entries. Normally the descriptor leaves it the next cycle.
@@ -227,8 +227,11 @@ Time-of-day drain
 -----------------
 
 On ``tod_step`` the hub keeps the seconds of T from the cycle before for E3, lowers every
-``pN_desc_ready`` and stops I2 on all pipes. When all four pipes have no parked copy, all credits
-are back and two more cycles have passed, it takes the live T for E3 again and lets I2 go on.
+``pN_desc_ready`` (the step input itself lowers it, so it is low in the first cycle that shows the
+loaded time) and holds I1 and I2 on all pipes, so descriptors that have not yet passed the window
+check wait there and are checked against the new time. When all four pipes have no parked copy,
+all credits are back and E2 and E3 are empty, and two more cycles have passed, it takes the live
+T for E3 again and lets I2 go on. A step during the drain starts that wait again.
 
 Register ring
 -------------
