@@ -1,0 +1,65 @@
+proc bits {bus first last} {
+    set names {}
+    for {set i $first} {$i <= $last} {incr i} {
+        lappend names "$bus\[$i\]"
+    }
+    return $names
+}
+
+proc ports {args} {
+    set names {}
+    foreach pattern $args {
+        set found [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
+        if {[llength $found] == 0} {
+            error "ports: no port matches $pattern"
+        }
+        lappend names {*}$found
+    }
+    return $names
+}
+
+# spreads pins evenly along one die edge, between offsets in microns from the
+# edge's south or west end, in the order given
+proc place_pin_row {edge from to layer names} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set xlo [ord::dbu_to_microns [$die xMin]]
+    set ylo [ord::dbu_to_microns [$die yMin]]
+    set xhi [ord::dbu_to_microns [$die xMax]]
+    set yhi [ord::dbu_to_microns [$die yMax]]
+    set count [llength $names]
+    set step [expr {($to - $from) / double($count)}]
+    set pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getPitch]]
+    if {$step < 2 * $pitch} {
+        error "place_pin_row: $count pins on $edge from $from to $to are closer than two $layer tracks"
+    }
+
+    set i 0
+    foreach name $names {
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "place_pin_row: no port $name"
+        }
+        set offset [expr {$from + ($i + 0.5) * $step}]
+        switch $edge {
+            south { set location [list [expr {$xlo + $offset}] $ylo] }
+            north { set location [list [expr {$xlo + $offset}] $yhi] }
+            west  { set location [list $xlo [expr {$ylo + $offset}]] }
+            east  { set location [list $xhi [expr {$ylo + $offset}]] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        incr i
+    }
+}
+
+proc unplaced_pins {} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$bterm getFirstPinPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+            lappend names [$bterm getName]
+        }
+    }
+    return $names
+}
