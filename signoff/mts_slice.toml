@@ -1,0 +1,116 @@
+include = "signoff/mts_slice.limits.toml"
+design = "designs/mts_slice.json"
+
+[files]
+synth = "build/mts_slice/synth/mts_slice.v"
+def = "build/mts_slice/6_final.def"
+gds = "build/mts_slice/6_final.gds"
+
+# port budgets, derived from the top's in the constraints page, in both modes
+[[timing.port]]
+name = ["key_*", "res_*", "credit*", "init_done"]   # spine, against the top's K2 registers
+input_ns = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["ring_in*", "ring_out*"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]   # scan carries no data in the functional mode
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mts_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mts_slice.sdc"]
+
+# configuration, ring to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_config.req"]
+reason = "four-phase request of the configuration transfer, into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_config.ack"]
+reason = "acknowledge of the configuration transfer, into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.ctrl*"]
+reason = "CTRL holds still while a transfer is open and are captured on the synchronized rising request"
+
+# event count, core to ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_events.req"]
+reason = "four-phase request of the event count transfer, into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_events.ack"]
+reason = "acknowledge of the event count transfer, into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_events.shadow*"]
+reason = "the event count shadow holds still from the rising request until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_config.core_active"]
+reason = "core-active level, into a two-flop synchronizer in the ring domain"
+
+[[crossing]]
+scheme = "static"
+from = ["slice_id*"]
+reason = "tied to the slice's number by the top"
+
+# resets; test_mode holds the synchronized resets inactive outside the functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each into the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode holds the synchronized resets inactive in shift, so the raw resets reach no register"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# activity for power: the workload run, between the marks that it prints
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
