@@ -2,3 +2,6 @@
 all:
 
 include tools/sim.mk
+include tools/synth.mk
+include tools/eqcheck.mk
+include tools/pnr.mk

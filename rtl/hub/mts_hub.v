@@ -125,10 +125,13 @@ module mts_hub (
     wire [41:0] stamp_upper;
     wire [41:0] stamp_upper_prev;
     wire [5:0]  stamp_low;
-    wire        hold;
-    wire        hold_next;
     wire [3:0]  pipe_quiet;
+    wire        all_quiet;
     wire        admit;
+
+    // each section keeps its own drain state, and the pipes' quiet flags are registers, so
+    // the drain-end condition crosses the hub from flop to flop
+    assign all_quiet = &pipe_quiet;
 
     mts_hub_tod u_tod (
         .clk              (clk),
@@ -136,16 +139,14 @@ module mts_hub (
         .tod_sec          (tod_sec),
         .tod_ns           (tod_ns),
         .tod_step         (tod_step),
-        .quiet            (&pipe_quiet),
+        .quiet            (all_quiet),
         .time_sec         (time_sec),
         .time_sec_next    (time_sec_next),
         .time_sec_prev    (time_sec_prev),
         .time_ns          (time_ns),
         .stamp_upper      (stamp_upper),
         .stamp_upper_prev (stamp_upper_prev),
-        .stamp_low        (stamp_low),
-        .hold             (hold),
-        .hold_next        (hold_next)
+        .stamp_low        (stamp_low)
     );
 
     assign admit = loaded && &slice_ready;
@@ -167,7 +168,6 @@ module mts_hub (
             wire [3:0]   queue_not_empty;
             wire [255:0] queue_head;
             wire [3:0]   credit_return;
-            wire         ingress_quiet;
             wire         egress_idle;
 
             mts_hub_ingress u_ingress (
@@ -182,8 +182,9 @@ module mts_hub (
                 .time_sec_next (time_sec_next),
                 .time_sec_prev (time_sec_prev),
                 .time_ns       (time_ns),
-                .hold          (hold),
-                .hold_next     (hold_next),
+                .tod_step      (tod_step),
+                .all_quiet     (all_quiet),
+                .egress_idle   (egress_idle),
                 .admit         (admit),
                 .credit_return (credit_return),
                 .queue_pop     (queue_pop),
@@ -195,7 +196,7 @@ module mts_hub (
                 .park_desc     (park_desc),
                 .park_slot     (park_slot),
                 .range_event   (range_event[p]),
-                .quiet         (ingress_quiet)
+                .quiet         (pipe_quiet[p])
             );
 
             mts_hub_park u_park (
@@ -250,8 +251,6 @@ module mts_hub (
                 .header_event     (header_event[p]),
                 .idle             (egress_idle)
             );
-
-            assign pipe_quiet[p] = ingress_quiet && egress_idle;
         end
     endgenerate
 

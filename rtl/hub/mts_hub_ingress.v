@@ -10,8 +10,9 @@ module mts_hub_ingress (
     input  wire [5:0]   time_sec_next,
     input  wire [5:0]   time_sec_prev,
     input  wire [29:0]  time_ns,
-    input  wire         hold,
-    input  wire         hold_next,
+    input  wire         tod_step,
+    input  wire         all_quiet,
+    input  wire         egress_idle,
     input  wire         admit,
     input  wire [3:0]   credit_return,
     input  wire [3:0]   queue_pop,
@@ -23,7 +24,7 @@ module mts_hub_ingress (
     output wire [127:0] park_desc,
     output wire [38:0]  park_slot,
     output wire         range_event,
-    output wire         quiet
+    output reg          quiet
 );
 
     localparam signed [33:0] SECOND    = 34'sd1000000000;
@@ -33,6 +34,29 @@ module mts_hub_ingress (
     localparam [6:0]         PARK_MAX  = 7'd61;
 
     integer s;
+
+    // time-of-day drain, this pipe's own copy of the state. hold equals step || drain.
+    reg  step;
+    reg  drain;
+    reg  hold;
+    reg  settled;
+    wire drain_next;
+    wire hold_next;
+
+    assign drain_next = step || (drain && !settled);
+    assign hold_next  = tod_step || drain_next;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            step  <= 1'b0;
+            drain <= 1'b0;
+            hold  <= 1'b0;
+        end else begin
+            step  <= tod_step;
+            drain <= drain_next;
+            hold  <= hold_next;
+        end
+    end
 
     // I1 skid buffer
     wire         transfer;
@@ -219,21 +243,54 @@ module mts_hub_ingress (
     assign park_used_next = park_used + {6'd0, reserve} - {6'd0, row_free};
 
     always @(*) begin
-        room = park_used_next <= PARK_MAX;
         home = park_used == 7'd0;
         for (s = 0; s < 4; s = s + 1) begin
             credits_next[s] = credits[s] + {4'd0, credit_return[s]} - {4'd0, advance2 && slice == s[1:0]};
             queue_used_next[s] = queue_used[s] + {4'd0, reserve && slice == s[1:0]} - {4'd0, queue_pop[s]};
-            if (credits_next[s] < 5'd3 || queue_used_next[s] > QUEUE_MAX) begin
-                room = 1'b0;
-            end
             if (credits[s] != CREDITS) begin
                 home = 1'b0;
             end
         end
     end
 
-    assign quiet = home;
+    // room after this cycle's changes. each count is compared in all three outcomes and the
+    // late take and return signals only select, to keep the adders off the ready path.
+    reg [3:0] credit_short;
+    reg [3:0] queue_full;
+    reg       park_full;
+
+    always @(*) begin
+        for (s = 0; s < 4; s = s + 1) begin
+            case ({credit_return[s], advance2 && slice == s[1:0]})
+                2'b10:   credit_short[s] = credits[s] + 5'd1 < 5'd3;
+                2'b01:   credit_short[s] = credits[s] - 5'd1 < 5'd3;
+                default: credit_short[s] = credits[s] < 5'd3;
+            endcase
+            case ({reserve && slice == s[1:0], queue_pop[s]})
+                2'b10:   queue_full[s] = queue_used[s] + 5'd1 > QUEUE_MAX;
+                2'b01:   queue_full[s] = queue_used[s] - 5'd1 > QUEUE_MAX;
+                default: queue_full[s] = queue_used[s] > QUEUE_MAX;
+            endcase
+        end
+        case ({reserve, row_free})
+            2'b10:   park_full = park_used + 7'd1 > PARK_MAX;
+            2'b01:   park_full = park_used - 7'd1 > PARK_MAX;
+            default: park_full = park_used > PARK_MAX;
+        endcase
+        room = !park_full && credit_short == 4'd0 && queue_full == 4'd0;
+    end
+
+    // the pipe's part of the drain-end condition, and all four parts registered once more.
+    // a step clears both, so they count only from the cycle after it.
+    always @(posedge clk) begin
+        if (rst) begin
+            quiet   <= 1'b0;
+            settled <= 1'b0;
+        end else begin
+            quiet   <= home && egress_idle && !step;
+            settled <= all_quiet && !step;
+        end
+    end
 
     always @(posedge clk) begin
         if (rst) begin

@@ -11,16 +11,14 @@ module mts_hub_tod (
     output reg  [29:0] time_ns,
     output reg  [41:0] stamp_upper,
     output reg  [41:0] stamp_upper_prev,
-    output reg  [5:0]  stamp_low,
-    output wire        hold,
-    output wire        hold_next
+    output reg  [5:0]  stamp_low
 );
 
     reg        step;
     reg        drain;
-    reg  [1:0] settle;
+    reg        settled;
     wire       drain_next;
-    wire       settled;
+    wire       hold_next;
     wire       carry;
     wire [41:0] upper_inc;
     wire [41:0] upper_dec;
@@ -41,27 +39,20 @@ module mts_hub_tod (
         end
     end
 
-    // drain control
-    assign settled    = quiet && settle == 2'd2;
+    // drain control, this section's own copy
     assign drain_next = step || (drain && !settled);
-    assign hold       = step || drain;
     assign hold_next  = tod_step || drain_next;
 
+    // quiet comes from the pipes' registers, so settled marks every pipe quiet two cycles
+    // back with no step since. no pipe wakes up during a drain, which makes that the same
+    // as three quiet cycles in a row.
     always @(posedge clk) begin
         if (rst) begin
-            drain  <= 1'b0;
-            settle <= 2'd0;
-        end else if (step) begin
-            drain  <= 1'b1;
-            settle <= 2'd0;
-        end else if (drain) begin
-            if (!quiet) begin
-                settle <= 2'd0;
-            end else if (settled) begin
-                drain  <= 1'b0;
-            end else begin
-                settle <= settle + 2'd1;
-            end
+            drain   <= 1'b0;
+            settled <= 1'b0;
+        end else begin
+            drain   <= drain_next;
+            settled <= quiet && !step;
         end
     end
 

@@ -11,51 +11,92 @@ module mts_top_tod_counter (
     output wire        time_step
 );
 
-    localparam [46:0] ONE_SECOND       = {1'b0, 30'd1000000000, 16'd0};
-    localparam [46:0] MINUS_ONE_SECOND = 47'd0 - ONE_SECOND;
+    localparam [45:0] ONE_SECOND       = {30'd1000000000, 16'd0};
+    localparam [45:0] MINUS_ONE_SECOND = 46'd0 - ONE_SECOND;
 
-    reg  [47:0] count_sec;
-    reg  [29:0] count_ns;
-    reg  [15:0] count_frac;
-    reg  [31:0] increment;
-    reg         count_step;
-    reg         sec_moved;
+    // load registers at the pins. the counter and its reset run one cycle behind the ports,
+    // and one output stage less keeps the hub's view of the time where it was.
+    reg         load;
+    reg  [47:0] load_sec;
+    reg  [29:0] load_ns;
+    reg  [31:0] load_incr;
+    reg         clear;
+    wire        load_clk;
 
-    wire [45:0] sum;
-    wire [46:0] sum_wrapped;
-    wire        wrap;
-    wire [47:0] sec_next;
+    mts_clock_gate u_load_gate (
+        .clk     (clk),
+        .enable  (tod_load),
+        .scan_en (scan_en),
+        .gclk    (load_clk)
+    );
 
-    reg  [47:0] stage1_sec;
-    reg  [29:0] stage1_ns;
-    reg         stage1_step;
-    reg         stage1_moved;
-    reg  [47:0] stage2_sec;
-    reg  [29:0] stage2_ns;
-    reg         stage2_step;
-    wire        stage1_sec_clk;
-    wire        stage2_sec_clk;
+    always @(posedge load_clk) begin
+        load_sec  <= tod_sec;
+        load_ns   <= tod_ns;
+        load_incr <= tod_incr;
+    end
 
-    // both outcomes of the step are formed in parallel and the sign of the second selects
-    assign sum         = {count_ns, count_frac} + {14'd0, increment};
-    assign sum_wrapped = {1'b0, count_ns, count_frac} + {15'd0, increment} + MINUS_ONE_SECOND;
-    assign wrap        = ~sum_wrapped[46];
-    assign sec_next    = count_sec + 48'd1;
-
-    // counter
     always @(posedge clk) begin
         if (rst) begin
+            load <= 1'b0;
+        end else begin
+            load <= tod_load;
+        end
+    end
+
+    always @(posedge clk) begin
+        clear <= rst;
+    end
+
+    // step terms, set at each load
+    reg  [31:0] increment;
+    reg  [45:0] wrap_limit;
+    reg  [45:0] wrap_step;
+
+    always @(posedge clk) begin
+        if (clear) begin
+            increment  <= 32'd0;
+            wrap_limit <= ONE_SECOND;
+            wrap_step  <= MINUS_ONE_SECOND;
+        end else if (load) begin
+            increment  <= load_incr;
+            wrap_limit <= ONE_SECOND - {14'd0, load_incr};
+            wrap_step  <= {14'd0, load_incr} + MINUS_ONE_SECOND;
+        end
+    end
+
+    // the wrap is decided by comparing the count with the limit, in parallel with both sums
+    reg  [47:0] count_sec;
+    reg  [47:0] sec_after;
+    reg  [29:0] count_ns;
+    reg  [15:0] count_frac;
+    reg         count_step;
+    reg         sec_moved;
+    wire [45:0] count;
+    wire [45:0] sum;
+    wire [45:0] sum_wrapped;
+    wire        wrap;
+
+    assign count       = {count_ns, count_frac};
+    assign wrap        = count >= wrap_limit;
+    assign sum         = count + {14'd0, increment};
+    assign sum_wrapped = count + wrap_step;
+
+    // counter, with the next second kept ready
+    always @(posedge clk) begin
+        if (clear) begin
             count_sec  <= 48'd0;
+            sec_after  <= 48'd1;
             count_ns   <= 30'd0;
             count_frac <= 16'd0;
-            increment  <= 32'd0;
-        end else if (tod_load) begin
-            count_sec  <= tod_sec;
-            count_ns   <= tod_ns;
+        end else if (load) begin
+            count_sec  <= load_sec;
+            sec_after  <= load_sec + 48'd1;
+            count_ns   <= load_ns;
             count_frac <= 16'd0;
-            increment  <= tod_incr;
         end else if (wrap) begin
-            count_sec  <= sec_next;
+            count_sec  <= sec_after;
+            sec_after  <= sec_after + 48'd1;
             count_ns   <= sum_wrapped[45:16];
             count_frac <= sum_wrapped[15:0];
         end else begin
@@ -68,56 +109,51 @@ module mts_top_tod_counter (
     always @(posedge clk) begin
         if (rst) begin
             count_step <= 1'b0;
-            sec_moved  <= 1'b1;
         end else begin
-            count_step <= tod_load;
-            sec_moved  <= tod_load | wrap;
+            count_step <= load;
         end
     end
 
-    // two stages across the middle channel
     always @(posedge clk) begin
-        stage1_ns <= count_ns;
-        stage2_ns <= stage1_ns;
+        if (clear) begin
+            sec_moved <= 1'b1;
+        end else begin
+            sec_moved <= load | wrap;
+        end
+    end
+
+    // one stage across the middle channel
+    reg  [47:0] stage_sec;
+    reg  [29:0] stage_ns;
+    reg         stage_step;
+    wire        stage_sec_clk;
+
+    always @(posedge clk) begin
+        stage_ns <= count_ns;
     end
 
     always @(posedge clk) begin
         if (rst) begin
-            stage1_step  <= 1'b0;
-            stage1_moved <= 1'b1;
-            stage2_step  <= 1'b0;
+            stage_step <= 1'b0;
         end else begin
-            stage1_step  <= count_step;
-            stage1_moved <= sec_moved;
-            stage2_step  <= stage1_step;
+            stage_step <= count_step;
         end
     end
 
-    // the seconds move once a second, so their stages are clocked only after a change
-    mts_clock_gate u_stage1_sec_gate (
+    // the seconds move once a second, so their stage is clocked only after a change
+    mts_clock_gate u_stage_sec_gate (
         .clk     (clk),
         .enable  (sec_moved),
         .scan_en (scan_en),
-        .gclk    (stage1_sec_clk)
+        .gclk    (stage_sec_clk)
     );
 
-    always @(posedge stage1_sec_clk) begin
-        stage1_sec <= count_sec;
+    always @(posedge stage_sec_clk) begin
+        stage_sec <= count_sec;
     end
 
-    mts_clock_gate u_stage2_sec_gate (
-        .clk     (clk),
-        .enable  (stage1_moved),
-        .scan_en (scan_en),
-        .gclk    (stage2_sec_clk)
-    );
-
-    always @(posedge stage2_sec_clk) begin
-        stage2_sec <= stage1_sec;
-    end
-
-    assign time_sec  = stage2_sec;
-    assign time_ns   = stage2_ns;
-    assign time_step = stage2_step;
+    assign time_sec  = stage_sec;
+    assign time_ns   = stage_ns;
+    assign time_step = stage_step;
 
 endmodule

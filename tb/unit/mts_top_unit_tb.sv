@@ -98,8 +98,8 @@ module mts_top_unit_tb;
     task automatic check_tod();
         int lag2;
         int lag3;
-        if (u_tod.count_sec !== model_sec[47:0] || u_tod.count_ns !== model_nsfrac[45:16]
-            || u_tod.count_frac !== model_nsfrac[15:0] || u_tod.count_step !== model_step) begin
+        if (cycle >= 1 && (u_tod.count_sec !== history_sec[(cycle - 1) % DEPTH][47:0] || u_tod.count_ns !== history_nsfrac[(cycle - 1) % DEPTH][45:16]
+            || u_tod.count_frac !== history_nsfrac[(cycle - 1) % DEPTH][15:0] || u_tod.count_step !== history_step[(cycle - 1) % DEPTH])) begin
             errors = errors + 1;
             $error("tod counter cycle %0d: %h.%h.%h step %b, expected %h.%h.%h step %b", cycle,
                    u_tod.count_sec, u_tod.count_ns, u_tod.count_frac, u_tod.count_step,
