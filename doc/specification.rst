@@ -127,8 +127,14 @@ Spine (top)
      - Key registers at each slice's end. Every slice sees every key.
 
 Results, credits and the slices' ``init_done`` return through K2 (slice end) and K1 (hub end) as
-well. The time of day passes two registers of the top and the hub's input register, so the hub's T
-lags the counter by three cycles.
+well.
+
+The time-of-day ports are registered at the pins, behind a clock gate enabled by ``tod_load``. The
+counter runs one cycle behind those registers and keeps, from each load, the wrap threshold
+``(1e9 << 16) - incr``, the wrapped step ``incr - (1e9 << 16)`` and the next second, so the wrap is
+decided by a compare beside the two adds and not after them. Its value passes one more register
+of the top and the hub's input register. The hub's T is therefore the counter's value three cycles
+earlier, as the interface page states.
 
 Slice
 -----
@@ -249,9 +255,10 @@ Clock gating and scan
 Every register bank that can hold still is behind an integrated clock gate
 (``ICGx1_ASAP7_75t_L`` through the ``mts_clock_gate`` wrapper, test enable on ``scan_en``). Root
 gates enable each pipe's ingress and egress in the hub, each key FIFO and the lane group in a
-slice, each spine stage, and each row of the result queues. Their enables come from flops. The I1
-register is the one exception, behind a leaf gate beside it enabled by the port's valid and the
-registered ready.
+slice, each spine stage, and each row of the result queues. Their enables come from flops. Two
+leaf gates are the exceptions, each placed beside its registers: the I1 skid entries, enabled by
+the port's valid and the registered ready, and the time-of-day port registers, enabled by
+``tod_load``. Each leaves about 330 ps of the port's budget for the enable.
 
 All flops become scan flops after the floorplan and are stitched by location after the first
 global placement, each chain within one clock domain and at most 950 flops, none ending on a
