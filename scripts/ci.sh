@@ -1,0 +1,31 @@
+#!/usr/bin/env bash
+set -u
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+# keeps going after a failure, so that one run shows every miss
+for target in "$@"; do
+    start=$(date +%s)
+    if make --no-print-directory "$target" > "$log_dir/$target.log" 2>&1; then
+        result=pass
+        passed=$((passed + 1))
+    else
+        result=FAIL
+        failed=$((failed + 1))
+        failures+=("$target")
+    fi
+    printf '%-28s %s  %4d s\n' "$target" "$result" $(( $(date +%s) - start ))
+    if [ "$result" = FAIL ]; then
+        tail -15 "$log_dir/$target.log" | sed 's/^/    /'
+    fi
+done
+
+if [ "$failed" -ne 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
