@@ -256,14 +256,16 @@ value and the kept ``ns``. A copy held in the hub longer than about 62 s, by hea
 is therefore stamped wrongly.
 
 A time-of-day load starts a drain. From the cycle in which the hub first sees the loaded value,
-every ``pN_desc_ready`` falls, descriptors already accepted wait before I2, and headers are formed
-with the time of day as it was just before the load. When every copy and drop marker that had
+every ``pN_desc_ready`` falls, descriptors already accepted wait in I1 or I2 before the window
+check, and headers are formed with the time of day as it was just before the load. When every copy and drop marker that had
 passed I2 has been numbered and every header formed, the hub takes the new time of day and
 resumes. Copies that passed I2 before the load are numbered and stamped from the old time, all
 others from the new one. A load during a drain extends the drain.
 
-A write of ``CORR_PN`` takes effect at I2 for the descriptors that reach I2 after it. Headers do not
-depend on it afterwards, because the corrected arrival is kept with the copy.
+A write of ``CORR_PN`` takes effect at I2 for the descriptors that reach I2 after the core has
+taken it, two or three core cycles after the hub's node takes the write. A descriptor held in I1
+by a drain takes the correction in force when it reaches I2. Headers do not depend on the
+correction afterwards, because the corrected arrival is kept with the copy.
 
 Sequence numbers and gap counts
 -------------------------------

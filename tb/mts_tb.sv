@@ -7,6 +7,11 @@ module mts_tb;
   localparam longint RING_PHASE_PS = 1300;
   localparam int LATENCY_LIMIT = 24;
 
+  // the core takes a configuration write within about 40 ns, and the defaults within about
+  // 60 ns of a ring reset's end. each bound carries one more ring cycle for the "about"
+  localparam longint WRITE_TAKEN_PS = 48000;
+  localparam longint DEFAULTS_TAKEN_PS = 68000;
+
   typedef enum int { GEN_OFF, GEN_WORKLOAD, GEN_PEAK, GEN_MIX, GEN_SPREAD } gen_kind_t;
   typedef enum int { READY_ON, READY_OFF, READY_RANDOM } ready_kind_t;
 
@@ -449,11 +454,11 @@ module mts_tb;
 
   function automatic void candidates(accepted a, output stamp_t list[$]);
     bit [31:0] values[$];
+    bit [31:0] later[$];
     longint low;
     longint high;
     stamp_t stamp;
     list.delete();
-    corrections_at(a.pipe, cyc_time[a.cycle + 2 <= cyc ? a.cycle + 2 : cyc], values);
     low = a.cycle - 1;
     high = low;
     if (a.drain_affected) begin
@@ -465,7 +470,18 @@ module mts_tb;
         high = low;
       end
     end
+    // a drain holds a copy either in I2, corrected already, or in I1, and then it takes the
+    // correction in force when it reaches I2, one cycle before its window check against T of k
     for (longint k = low; k <= high; k++) begin
+      corrections_at(a.pipe, cyc_time[a.cycle + 2 <= cyc ? a.cycle + 2 : cyc], values);
+      if (k > low) begin
+        corrections_at(a.pipe, cyc_time[k + 3 <= cyc ? k + 3 : cyc], later);
+        foreach (later[v]) begin
+          if (!has_value(values, later[v])) begin
+            values.push_back(later[v]);
+          end
+        end
+      end
       foreach (values[v]) begin
         stamp = arrive(a.data[29:0], a.data[31:30], values[v], tod_hist[k].sec, tod_hist[k].ns);
         if (!has_stamp(list, stamp)) begin
@@ -1200,7 +1216,7 @@ module mts_tb;
       corr_event_t change;
       change.value = data;
       change.possible_ps = time_ps;
-      change.certain_ps = time_ps + 100000;
+      change.certain_ps = time_ps + WRITE_TAKEN_PS;
       corr_events[index].push_back(change);
     end
     if (kind == REG_CTRL) begin
@@ -1251,7 +1267,7 @@ module mts_tb;
       reset.rise_ps = now_ps() - RING_HALF_PS;
       ring_resets[ring_resets.size() - 1] = reset;
       for (int p = 0; p < 4; p++) begin
-        corr_events[p][corr_events[p].size() - 1].certain_ps = reset.rise_ps + 100000;
+        corr_events[p][corr_events[p].size() - 1].certain_ps = reset.rise_ps + DEFAULTS_TAKEN_PS;
       end
       for (int s = 0; s < 4; s++) begin
         events_low_start[s] = reset.rise_ps + 150000;
@@ -1782,9 +1798,38 @@ module mts_tb;
     return (base & 31) | (row << 5);
   endfunction
 
+  // a copy with a fixed opaque field, which draws no random number
+  function automatic bit [127:0] plain_desc(int pipe, int session, longint offset);
+    bit [31:0] arrival;
+    arrival = arrival_for(pipe, offset);
+    return make_desc(session, 0, arrival[31:30], arrival[29:0],
+                     83'(offset) ^ (83'(session) << 40));
+  endfunction
+
   task automatic test_sessions();
     start(48'd123, 30'd250000000, 32'h0000_BDA1);
     ready_all(READY_ON, 100);
+
+    // each key FIFO in turn, from its reset state, takes 16 keys and wraps its body exactly
+    // once. another pipe sends older keys of the same bank, one a cycle, so it holds the
+    // FIFO's head back without ever using its own body.
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        int other;
+        int base;
+        other = (pipe + 1) % 4;
+        base = slice | (5 << 2);
+        @(posedge clk);
+        for (int i = 0; i < 40; i++) begin
+          push(other, plain_desc(other, same_bank(base, 0), i));
+        end
+        push_idle(pipe, 4);
+        for (int i = 0; i < 16; i++) begin
+          push(pipe, plain_desc(pipe, same_bank(base, i + 1), 100000 + i));
+        end
+        cycles(90);
+      end
+    end
 
     // four copies of one session in one cycle, keys not in pipe order
     @(posedge clk);
@@ -1859,6 +1904,24 @@ module mts_tb;
     end
     anchor_generators();
     cycles(200);
+    generators_off();
+    cycles(60);
+
+    // every key FIFO of every slice held at its credit limit, with keys of random age, so that
+    // the FIFO bodies fill and wrap
+    for (int slice = 0; slice < 4; slice++) begin
+      int base;
+      base = slice | (rng.below(8) << 2);
+      gen_pool.delete();
+      for (int i = 0; i < 6; i++) begin
+        gen_pool.push_back(same_bank(base, i));
+      end
+      gen_drop_in = 6;
+      generators(GEN_MIX, 100);
+      cycles(300);
+      generators_off();
+      cycles(60);
+    end
     end_run();
   endtask
 
