@@ -6,6 +6,7 @@ include tools/synth.mk
 include tools/eqcheck.mk
 include tools/pnr.mk
 include tools/check.mk
+include $(wildcard protocol/*.mk)
 
 # sign-off checks, each run in its own folder
 SIGNOFF_JOBS ?= 8

@@ -264,3 +264,50 @@ All flops become scan flops after the floorplan and are stitched by location aft
 global placement, each chain within one clock domain and at most 950 flops, none ending on a
 synchronizer's first stage. The chain counts (40 in the hub, 7 in a slice, 6 in the top) come from
 the first synthesis.
+
+Protocol models
+---------------
+
+The sequence numbering and the flow between the hub and the slices are model-checked with rumur
+(``make model``, outside CI, about four minutes on four threads). The message model has one hub
+pipe and two slices, four credits, four result-queue entries and four parking rows with a reserve
+of three, and slices and spine that may take any number of cycles. The pipeline model has two
+pipes, two lanes and one bank with two sessions. It is checked in two parts, the numbering with
+one key value and the merge with three key values and FIFOs two deep, because the product of
+both did not finish in five minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Result
+   * - No credit, result-queue, parking-row or I1 overflow or underflow
+     - holds
+   * - Every copy retires once, in acceptance order, with its own result
+     - holds
+   * - Keys of two time-of-day epochs never meet in a slice, and headers use the right time
+     - holds
+   * - Every copy's number is the count of earlier copies of its session plus one, with the
+       right gap
+     - holds
+   * - Every key is numbered within ``PIPES * DEPTH + 3`` cycles after the last offer
+     - holds
+   * - Forwarding from two groups instead of three
+     - fails, as it must
+   * - A merge that sees only the FIFO heads
+     - fails, as it must
+   * - A ready that stays high while I1 holds two descriptors
+     - fails, as it must (I1 overflows when a load is seen in the first cycle after a drain)
+
+The last row is why ``pN_desc_ready`` falls in the same cycle as the hold of I1 and I2 starts: it
+is computed from the step input, one cycle ahead of the hold register, so I1 never holds two
+descriptors. The reserve of three is exact, because credits are counted as a descriptor leaves
+I2, and the drain needs one quiet cycle of the two it waits. A key is numbered before a younger
+key of another pipe if it was accepted no later and no key ahead of it in its own FIFO is
+younger.
+
+The models leave out the resets, the ring, the configuration transfers, the drop-numbering
+option, more than two lanes, groups on two banks, the 32-bit wrap and the modulo-4 s compare.
+Their counterexamples are scenarios of the block bench: the drain resume with and without a
+second load, the forwarding distance swept from one to five groups, and a second key that
+holds back another pipe's head.
