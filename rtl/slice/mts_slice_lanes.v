@@ -64,11 +64,12 @@ module mts_slice_lanes #(
     wire                    s6_clk;
     wire [32*LANES-1:0]     s6_seq;
     wire [32*LANES-1:0]     s6_gap;
+    wire [32*LANES-1:0]     s6_state_gap;
 
     // S7: results
     reg  [LANES-1:0]        s7_valid;
     reg  [LANES-1:0]        s7_report;
-    reg  [LANES-1:0]        s7_copy;
+    reg  [32*LANES-1:0]     s7_state_gap;
     reg  [10*LANES-1:0]     s7_session;
     reg  [LANES-1:0]        s7_last;
     reg  [32*LANES-1:0]     s7_seq;
@@ -201,6 +202,10 @@ module mts_slice_lanes #(
             // an earlier copy in the group resets the gap, so the base gap is not added
             assign s6_seq[32*lane +: 32] = base[31:0] + {29'd0, s6_seq_term[3*lane +: 3]};
             assign s6_gap[32*lane +: 32] = s6_earlier[lane] ? {29'd0, s6_gap_term[3*lane +: 3]} : base[63:32] + {29'd0, s6_gap_term[3*lane +: 3]};
+
+            // a copy leaves its session with a gap of zero. this is settled before the result
+            // register, so that the loop reads a state from the register with no select after it
+            assign s6_state_gap[32*lane +: 32] = s6_copy[lane] ? 32'd0 : s6_gap[32*lane +: 32];
         end
     endgenerate
 
@@ -223,17 +228,17 @@ module mts_slice_lanes #(
     end
 
     always @(posedge s7_clk) begin
-        s7_copy    <= s6_copy;
-        s7_session <= s6_session;
-        s7_last    <= s6_last;
-        s7_seq     <= s6_seq;
-        s7_gap     <= s6_gap;
+        s7_session   <= s6_session;
+        s7_last      <= s6_last;
+        s7_seq       <= s6_seq;
+        s7_gap       <= s6_gap;
+        s7_state_gap <= s6_state_gap;
     end
 
-    // a copy leaves its session with a gap of zero and reports the gap it found
+    // the session's state, and the gap that a copy reports
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_state
-            assign s7_state[64*lane +: 64] = {s7_copy[lane] ? 32'd0 : s7_gap[32*lane +: 32], s7_seq[32*lane +: 32]};
+            assign s7_state[64*lane +: 64] = {s7_state_gap[32*lane +: 32], s7_seq[32*lane +: 32]};
         end
     endgenerate
 
