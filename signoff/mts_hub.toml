@@ -45,6 +45,13 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
+# the slices' memories, for the block bench in which the hub is tested
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mts_hub.sdc"]
@@ -90,18 +97,13 @@ scheme = "synchroniser"
 from = ["u_regs.u_config.core_active"]
 reason = "core-active level, into a two-flop synchronizer in the ring domain"
 
-# resets; test_mode holds the synchronized resets inactive outside the functional mode
+# resets, into their synchronizers; the shift mode only shifts the chains and is not searched
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each into the two-flop reset synchronizer of its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode holds the synchronized resets inactive in shift, so the raw resets reach no register"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -40,6 +40,13 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
+# the hub's memories, for the block bench in which the slice is tested
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mts_slice.sdc"]
@@ -90,18 +97,13 @@ scheme = "static"
 from = ["slice_id*"]
 reason = "tied to the slice's number by the top"
 
-# resets; test_mode holds the synchronized resets inactive outside the functional mode
+# resets, into their synchronizers; the shift mode only shifts the chains and is not searched
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each into the two-flop reset synchronizer of its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode holds the synchronized resets inactive in shift, so the raw resets reach no register"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -71,18 +71,13 @@ sdc = ["constraints/mts_top.sdc"]
 name = "shift"
 sdc = ["constraints/mts_top.sdc"]
 
-# resets; test_mode holds the synchronized resets inactive outside the functional mode
+# resets, into their synchronizers; the shift mode only shifts the chains and is not searched
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each into the two-flop reset synchronizer of its own domain at every level"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode holds the synchronized resets inactive in shift, so the raw resets reach no register"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
