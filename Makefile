@@ -6,6 +6,9 @@ include tools/synth.mk
 include tools/eqcheck.mk
 include tools/pnr.mk
 include tools/check.mk
+include tools/dft.mk
+include tools/power.mk
+include scripts/checks.mk
 include $(wildcard protocol/*.mk)
 
 # sign-off checks, each run in its own folder
