@@ -39,15 +39,24 @@ module mts_hub_park (
         .write_data (write_desc[127:64])
     );
 
-    // slot rows
+    // slot rows, whose tree stops while no copy is parked
     genvar r;
+    wire   slots_gclk;
+
+    mts_clock_gate u_gate_slots (
+        .clk     (clk),
+        .enable  (write),
+        .scan_en (scan_en),
+        .gclk    (slots_gclk)
+    );
+
     generate
         for (r = 0; r < 64; r = r + 1) begin : g_row
             wire        row_gclk;
             reg  [38:0] row;
 
             mts_clock_gate u_gate_row (
-                .clk     (clk),
+                .clk     (slots_gclk),
                 .enable  (write && write_row == r),
                 .scan_en (scan_en),
                 .gclk    (row_gclk)

@@ -16,6 +16,16 @@ module mts_hub_result_queue (
     reg [4:0]  read_ptr;
     reg [4:0]  count;
 
+    // the rows' tree stops while no result arrives
+    wire queue_gclk;
+
+    mts_clock_gate u_gate_queue (
+        .clk     (clk),
+        .enable  (push),
+        .scan_en (scan_en),
+        .gclk    (queue_gclk)
+    );
+
     genvar r;
     generate
         for (r = 0; r < DEPTH; r = r + 1) begin : g_row
@@ -23,7 +33,7 @@ module mts_hub_result_queue (
             reg  [63:0] row;
 
             mts_clock_gate u_gate_row (
-                .clk     (clk),
+                .clk     (queue_gclk),
                 .enable  (push && write_ptr == r),
                 .scan_en (scan_en),
                 .gclk    (row_gclk)
