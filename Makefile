@@ -9,6 +9,7 @@ include tools/check.mk
 include tools/dft.mk
 include tools/power.mk
 include scripts/checks.mk
+include scripts/reports.mk
 include $(wildcard protocol/*.mk)
 
 # sign-off checks, each run in its own folder

@@ -1,0 +1,170 @@
+# usage: FLAT_MODE=func FLAT_CORNER=SS FLAT_REPORT=func_SS.txt FLAT_TOP=DIR FLAT_HUB=DIR FLAT_SLICE=DIR \
+#   sta -no_init -exit scripts/flat_timing.tcl
+# each DIR is a level's sign-off output folder
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set report_file $::env(FLAT_REPORT)
+set path_count 10
+set ::env(SIGNOFF_MODE) $mode
+
+set out [open $report_file w]
+proc finish {verdict text} {
+    global out
+    puts $out "$verdict $text"
+    close $out
+    puts "$verdict $text"
+    exit [expr {$verdict eq "PASS" ? 0 : 1}]
+}
+
+# the libraries set the time unit, so slack is turned into ns
+proc ns {value} {
+    expr {[sta::time_ui_sta $value] * 1e9}
+}
+
+proc progress {text} {
+    puts "[clock format [clock seconds] -format %T] $text"
+    flush stdout
+}
+
+proc readable {file} {
+    if {![file readable $file]} {
+        error "$file is missing"
+    }
+    return $file
+}
+
+# a partition's cells under each of its instances
+proc scoped_cells {instances patterns} {
+    set found {}
+    foreach instance $instances {
+        foreach pattern $patterns {
+            set cells [get_cells -quiet $instance/$pattern]
+            if {[llength $cells] == 0} {
+                error "no cell matches $instance/$pattern"
+            }
+            lappend found {*}$cells
+        }
+    }
+    return $found
+}
+
+if {[catch {
+    set partitions [dict create \
+        mts_hub [list $::env(FLAT_HUB) constraints/mts_hub.sdc u_hub] \
+        mts_slice [list $::env(FLAT_SLICE) constraints/mts_slice.sdc {u_slice0 u_slice1 u_slice2 u_slice3}]]
+
+    set macro_masters {fakeregfile_64x64 fakeregfile_128x64}
+    set block_views {}
+    source flow/common/platform.tcl
+    suppress_msg 1212
+    read_libraries [string tolower $corner]
+
+    read_verilog [readable $::env(FLAT_TOP)/layout/final.v]
+    dict for {level settings} $partitions {
+        read_verilog [readable [lindex $settings 0]/layout/final.v]
+    }
+    link_design mts_top
+    progress "linked mts_top"
+
+    set spefs [list [readable $::env(FLAT_TOP)/parasitics/$corner.spef] {}]
+    dict for {level settings} $partitions {
+        foreach instance [lindex $settings 2] {
+            lappend spefs [readable [lindex $settings 0]/parasitics/$corner.spef] $instance
+        }
+    }
+    foreach {spef instance} $spefs {
+        if {$instance eq ""} {
+            read_spef $spef
+        } else {
+            read_spef -path $instance $spef
+        }
+        progress "read $spef $instance"
+    }
+
+    set ::clock_tree_built 1
+    read_sdc constraints/mts_top.sdc
+    progress "read the top's constraints"
+    set_propagated_clock [all_clocks]
+
+    # the SRAMs inside the partitions have a typical view only, so they take twice the derate,
+    # as in the partitions' own constraints
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+
+    # The partitions' crossing exceptions are taken from their own constraints and put on
+    # their instances. Exceptions from a partition's ports are left out, because in the flat
+    # design those paths start at the top's ports, which the top's constraints already bound,
+    # or at its tie cells.
+    dict for {level settings} $partitions {
+        lassign $settings folder sdc instances
+        set file [open $sdc]
+        set text [read $file]
+        close $file
+        set kept 0
+        foreach line [split [string map [list "\\\n" " "] $text] \n] {
+            set line [string trim $line]
+            if {[regexp {^set (\w+) (\S+)$} $line -> name value] && [string is double $value]} {
+                set $name $value
+            } elseif {[regexp {^set (\w+) \[get_cells (\{[^\}]*\}|\S+)\]$} $line -> name patterns]} {
+                set $name [scoped_cells $instances [lindex $patterns 0]]
+            } elseif {[regexp {^(set_max_delay|set_min_delay|set_false_path|set_multicycle_path) } $line]} {
+                if {[string match {*get_ports*} $line]} {
+                    puts $out "left out for $instances: $line"
+                    continue
+                }
+                regsub -all {\[get_cells (\{[^\}]*\}|\S+)\]} $line {[scoped_cells $instances \1]} line
+                eval $line
+                incr kept
+            }
+        }
+        if {$kept == 0} {
+            error "no exception was taken from $sdc"
+        }
+        puts $out "$kept exceptions of $sdc put on $instances"
+    }
+
+    # set_load in the constraints is timed only once the top's parasitics are read again
+    read_spef [lindex $spefs 0]
+
+    progress "timing"
+    set setup_wns [ns [worst_slack -max]]
+    set setup_tns [ns [total_negative_slack -max]]
+    set hold_wns [ns [worst_slack -min]]
+    set hold_tns [ns [total_negative_slack -min]]
+} message]} {
+    finish FAIL "flat timing $mode $corner cannot run: $message"
+}
+
+puts $out "mode $mode"
+puts $out "corner $corner"
+foreach {level folder} [list mts_top $::env(FLAT_TOP) mts_hub $::env(FLAT_HUB) mts_slice $::env(FLAT_SLICE)] {
+    puts $out "input $level $folder"
+}
+puts $out [format "setup_wns_ns %.4f" $setup_wns]
+puts $out [format "setup_tns_ns %.4f" $setup_tns]
+puts $out [format "hold_wns_ns %.4f" $hold_wns]
+puts $out [format "hold_tns_ns %.4f" $hold_tns]
+
+# Nets that cross a partition's edge are annotated in part by each level's parasitics, so
+# the drivers that these lines count are listed in a file of their own.
+with_output_to_variable text {report_parasitic_annotation}
+puts $out $text
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set file [open [file rootname $report_file].annotation w]
+puts $file $text
+close $file
+
+foreach {side name} {max setup min hold} {
+    puts $out "worst $name endpoints"
+    with_output_to_variable text [list report_checks -path_delay $side -group_path_count $path_count -format end -digits 4]
+    puts $out $text
+}
+foreach side {max min} {
+    with_output_to_variable text [list report_checks -path_delay $side -format full_clock_expanded -fields {fanout capacitance slew} -digits 4]
+    puts $out $text
+}
+
+if {$setup_wns < 0 || $hold_wns < 0} {
+    finish FAIL [format "flat timing %s %s: setup %.4f ns, hold %.4f ns" $mode $corner $setup_wns $hold_wns]
+}
+finish PASS [format "flat timing %s %s: setup %.4f ns, hold %.4f ns" $mode $corner $setup_wns $hold_wns]

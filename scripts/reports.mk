@@ -1,0 +1,89 @@
+# own figures beside the sign-off: flat timing, the assign loop, the summed static drop,
+# utilization and the channels between the slices
+
+REPORTS_DIR = $(BUILD_DIR)/reports
+SIGNOFF_RUNS ?= $(BUILD_DIR)/signoff
+RUN_mts_top ?= $(SIGNOFF_RUNS)/mts_top
+RUN_mts_hub ?= $(SIGNOFF_RUNS)/mts_hub
+RUN_mts_slice ?= $(SIGNOFF_RUNS)/mts_slice
+REPORT_THREADS ?= 2
+REPORT_STA ?= sta -no_init -threads $(REPORT_THREADS) -exit
+
+# each mode and corner in a session of its own; make -j2 runs them in pairs
+FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
+FLAT_DIR = $(REPORTS_DIR)/flat
+
+# the specification's shares of the 3% drop per rail
+IR_TOP_PCT ?= 2
+IR_PARTITION_PCT ?= 1
+IR_RAIL_PCT ?= 3
+
+# starting utilization of the partitions, and the top's placed DEF that the layout check reads
+TOP_PLACED_DEF ?= $(BUILD_DIR)/mts_top/2_place.def
+UTILIZATION_mts_slice ?= 62
+UTILIZATION_mts_hub ?= 64
+UTILIZATION_TOLERANCE ?= 1.0
+
+.PHONY: reports flat-timing loop-slack ir-sum floorplan-figures ir-sum-selftest floorplan-figures-selftest $(addprefix flat-timing-,$(FLAT_SESSIONS))
+reports: flat-timing loop-slack ir-sum floorplan-figures
+
+# a session that fails leaves its verdict in its file, and the summary judges all four
+$(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%:
+	@mkdir -p $(FLAT_DIR)
+	-FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$(FLAT_DIR)/$*.txt \
+		FLAT_TOP=$(RUN_mts_top) FLAT_HUB=$(RUN_mts_hub) FLAT_SLICE=$(RUN_mts_slice) \
+		$(REPORT_STA) scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
+	{ for session in $(FLAT_SESSIONS); do tail -1 $(FLAT_DIR)/$$session.txt 2>/dev/null || echo "FAIL flat timing $$session did not run"; done; \
+		for session in $(FLAT_SESSIONS); do echo; cat $(FLAT_DIR)/$$session.txt 2>/dev/null; done; } > $(REPORTS_DIR)/flat_timing.txt
+	head -4 $(REPORTS_DIR)/flat_timing.txt
+	test $$(head -4 $(REPORTS_DIR)/flat_timing.txt | grep -c '^PASS flat timing') -eq 4
+
+loop-slack:
+	@mkdir -p $(REPORTS_DIR)
+	LOOP_RUN=$(RUN_mts_slice) LOOP_REPORT=$(REPORTS_DIR)/loop_slack.txt \
+		$(REPORT_STA) scripts/loop_slack.tcl > $(REPORTS_DIR)/loop_slack.log 2>&1 || { tail -1 $(REPORTS_DIR)/loop_slack.log; exit 1; }
+	head -5 $(REPORTS_DIR)/loop_slack.txt
+
+ir-sum:
+	@mkdir -p $(REPORTS_DIR)
+	python3 scripts/ir_sum.py --top $(RUN_mts_top)/report.json \
+		--partition mts_hub=$(RUN_mts_hub)/report.json --partition mts_slice=$(RUN_mts_slice)/report.json \
+		--top-limit $(IR_TOP_PCT) --partition-limit $(IR_PARTITION_PCT) --rail-limit $(IR_RAIL_PCT) \
+		--out $(REPORTS_DIR)/ir_sum.txt
+
+# The channels and the die ratio are judged by the layout check on the top's placed DEF, which
+# runs here again. The figures add the starting and final utilization and list the channels.
+define floorplan_figures
+BUILD_DIR=$(BUILD_DIR) LEVEL=mts_top DEF=$(2) CHAINS=$(BUILD_DIR)/mts_top/scan_chains.txt SDC=constraints/mts_top.sdc \
+	openroad -no_splash -exit scripts/check_floorplan.tcl > $(1)/layout_check_mts_top.log 2>&1; \
+python3 scripts/floorplan_figures.py \
+	$(foreach level,mts_slice mts_hub,--partition $(level):$(UTILIZATION_$(level)):$(BUILD_DIR)/$(level)/1_floorplan_summary.txt:$(RUN_$(level))/report.json) \
+	--start-tolerance $(UTILIZATION_TOLERANCE) --top-def $(2) --channel-block mts_slice:$(BUILD_DIR)/mts_slice/mts_slice.lef \
+	--layout-check $(1)/layout_check_mts_top.log --out $(1)/floorplan_figures.txt
+endef
+
+floorplan-figures:
+	@mkdir -p $(REPORTS_DIR)
+	$(call floorplan_figures,$(REPORTS_DIR),$(TOP_PLACED_DEF))
+
+# failure tests: a slice over its share of the drop, and a slice moved 5 um east
+ir-sum-selftest:
+	rm -rf $(REPORTS_DIR)/ir_selftest && mkdir -p $(REPORTS_DIR)/ir_selftest
+	python3 -c 'import json, sys; [json.dump({"checks": {"ir": {"status": "pass", "items": [{"name": "drop/" + rail, "status": "pass", "text": value + " % (at most 3)"} for rail, value in zip(("VDD", "VSS"), values.split(","))]}}}, open(sys.argv[1] + "/" + level + ".json", "w")) for level, values in (arg.split("=") for arg in sys.argv[2:])]' \
+		$(REPORTS_DIR)/ir_selftest mts_top=1.8,1.2 mts_hub=0.9,0.5 mts_slice=1.3,0.6
+	! python3 scripts/ir_sum.py --top $(REPORTS_DIR)/ir_selftest/mts_top.json \
+		--partition mts_hub=$(REPORTS_DIR)/ir_selftest/mts_hub.json --partition mts_slice=$(REPORTS_DIR)/ir_selftest/mts_slice.json \
+		--top-limit $(IR_TOP_PCT) --partition-limit $(IR_PARTITION_PCT) --rail-limit $(IR_RAIL_PCT) \
+		--out $(REPORTS_DIR)/ir_selftest/ir_sum.txt
+	grep -q '^VDD *mts_top+mts_slice *3.100 .*FAIL$$' $(REPORTS_DIR)/ir_selftest/ir_sum.txt
+	@echo "ir-sum-selftest: the sum failed on the slice's drop, as it must"
+
+floorplan-figures-selftest:
+	rm -rf $(REPORTS_DIR)/floorplan_selftest && mkdir -p $(REPORTS_DIR)/floorplan_selftest
+	awk '$$1 == "-" && $$2 == "u_slice3" && $$3 == "mts_slice" { $$7 += 5000 } { print }' \
+		$(TOP_PLACED_DEF) > $(REPORTS_DIR)/floorplan_selftest/mts_top.def
+	! { $(call floorplan_figures,$(REPORTS_DIR)/floorplan_selftest,$(REPORTS_DIR)/floorplan_selftest/mts_top.def); }
+	grep -q '^FAIL the channel east of u_slice2 ' $(REPORTS_DIR)/floorplan_selftest/floorplan_figures.txt
+	@echo "floorplan-figures-selftest: the channel check failed on the moved slice, as it must"
