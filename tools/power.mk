@@ -32,12 +32,8 @@ idle-power:
 	cat $(POWER_DIR)/layouts.txt
 	tclsh scripts/cell_models.tcl $(POWER_DIR)/cells.v $(foreach level,$(POWER_LEVELS),$(POWER_DIR)/$(level).v) -- $(CELL_MODEL_LIBS)
 
-# the stitched netlist drives scan_out in the functional mode, which the bench takes for a fault
-	cp tb/mts_tb.sv $(POWER_DIR)/mts_tb.sv
-	sed -i "s/if (monitors_on \&\& scan_out !== 74'd0) begin/if (1'b0) begin/" $(POWER_DIR)/mts_tb.sv
-	[ $$(diff tb/mts_tb.sv $(POWER_DIR)/mts_tb.sv | grep -c '^>') -eq 1 ]
 	{ echo $(POWER_DIR)/cells.v $(wildcard rtl/macros/*.v) $(foreach level,$(POWER_LEVELS),$(POWER_DIR)/$(level).v) \
-		tb/mts_model.sv $(POWER_DIR)/mts_tb.sv | tr ' ' '\n'; } > $(POWER_DIR)/files.f
+		tb/mts_model.sv tb/mts_tb.sv | tr ' ' '\n'; } > $(POWER_DIR)/files.f
 
 # each run, and its window from the marks that the bench prints
 	@set -e; for run in idle workload; do \
