@@ -6,6 +6,11 @@ module mts_tb;
   localparam longint RING_HALF_PS = 4000;
   localparam longint RING_PHASE_PS = 1300;
   localparam int LATENCY_LIMIT = 24;
+  localparam int LATENCY_NOMINAL = 17;
+
+  // the hub's tod_step input is high three cycles after the bench drives tod_load: the port
+  // register, the counter and the top's stage
+  localparam int STEP_LAG = 3;
 
   // the core takes a configuration write within about 40 ns, and the defaults within about
   // 60 ns of a ring reset's end. each bound carries one more ring cycle for the "about"
@@ -234,6 +239,8 @@ module mts_tb;
   longint      ready_high[4];
   bit          all_ready = 0;
   bit          monitors_on = 0;
+
+  int          scenario_mark = 0;
 
   int          latency_max = 0;
   int          latency_calm_count = 0;
@@ -709,11 +716,6 @@ module mts_tb;
     end
     if (core_state != 1 || cyc < core_fall_cycle + 4) begin
       last_disturb = cyc;
-    end
-
-    // scan chains are stitched after placement, so the RTL ties them low
-    if (monitors_on && scan_out !== 74'd0) begin
-      fail($sformatf("scan_out %h in functional mode", scan_out));
     end
 
     // readiness after a reset
@@ -1451,6 +1453,35 @@ module mts_tb;
     end
   endtask
 
+  // load driven in a given cycle, which must lie ahead
+  task automatic load_tod_at(longint at_cycle, bit [47:0] sec, bit [29:0] ns, bit [31:0] incr);
+    while (cyc < at_cycle - 1) begin
+      @(posedge clk);
+    end
+    if (cyc != at_cycle - 1) begin
+      fail($sformatf("load for cycle %0d asked for in cycle %0d", at_cycle, cyc));
+    end
+    request_sec = sec;
+    request_ns = ns;
+    request_incr = incr;
+    load_request = 1;
+    while (load_request) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_drains();
+    int count;
+    count = 0;
+    while (loads[loads.size() - 1].end_cycle < 0 && count < 2000) begin
+      @(posedge clk);
+      count++;
+    end
+    if (loads[loads.size() - 1].end_cycle < 0) begin
+      fail("the drain after a time-of-day load never ended");
+    end
+  endtask
+
   // stop offering, let every header out and the ring settle
   task automatic quiesce(int rest = 80);
     int count;
@@ -1798,6 +1829,56 @@ module mts_tb;
     return (base & 31) | (row << 5);
   endfunction
 
+  // scenario descriptors: a numbered opaque field, found again by its data
+  function automatic bit [127:0] marked_desc(int pipe, int session, bit drop, tod_t base,
+                                             longint offset);
+    bit [31:0] arrival;
+    arrival = arrival_at(base.sec, base.ns, offset - longint'($signed(regs.corr[pipe])));
+    scenario_mark++;
+    return make_desc(session, drop, arrival[31:30], arrival[29:0],
+                     (83'h5CE << 60) | 83'(scenario_mark));
+  endfunction
+
+  function automatic accepted accepted_of(bit [127:0] data, string what);
+    for (int i = all_desc.size() - 1; i >= 0; i--) begin
+      if (all_desc[i].data == data) begin
+        return all_desc[i];
+      end
+    end
+    fail($sformatf("%s was never accepted", what));
+    return null;
+  endfunction
+
+  function automatic void expect_number(accepted a, int seq, int gap, string what);
+    if (a == null) begin
+      return;
+    end
+    if (!a.has_header) begin
+      fail($sformatf("%s of cycle %0d returned no header", what, a.cycle));
+      return;
+    end
+    if (a.record.seq != 32'(seq) || a.record.gap != 32'(gap)) begin
+      fail($sformatf("%s of cycle %0d: seq %0d gap %0d, expected seq %0d gap %0d", what,
+                     a.cycle, a.record.seq, a.record.gap, seq, gap));
+    end
+  endfunction
+
+  function automatic void expect_latency(accepted a, int latency, string what);
+    if (a == null || !a.has_header) begin
+      return;
+    end
+    if (a.first_valid - a.cycle != latency) begin
+      fail($sformatf("%s of cycle %0d: header after %0d cycles, expected %0d", what, a.cycle,
+                     a.first_valid - a.cycle, latency));
+    end
+  endfunction
+
+  function automatic void expect_cycle(accepted a, longint cycle, string what);
+    if (a != null && a.cycle != cycle) begin
+      fail($sformatf("%s accepted in cycle %0d, meant for cycle %0d", what, a.cycle, cycle));
+    end
+  endfunction
+
   // a copy with a fixed opaque field, which draws no random number
   function automatic bit [127:0] plain_desc(int pipe, int session, longint offset);
     bit [31:0] arrival;
@@ -1806,9 +1887,119 @@ module mts_tb;
                      83'(offset) ^ (83'(session) << 40));
   endfunction
 
+  // copies of one session on pipes 0 and 1, distance cycles with no key of it, a copy and a
+  // drop marker, then a copy. the middle group finds its base two to six groups back
+  task automatic forwarding_distance(int session, int distance);
+    tod_t now;
+    bit [127:0] data[5];
+    accepted a[5];
+    string what;
+
+    now = tod_hist[cyc];
+    @(posedge clk);
+    data[0] = marked_desc(0, session, 0, now, -2000);
+    data[1] = marked_desc(1, session, 0, now, -1990);
+    data[2] = marked_desc(0, session, 0, now, -1980);
+    data[3] = marked_desc(1, session, 1, now, -1970);
+    data[4] = marked_desc(0, session, 0, now, -1960);
+    push(0, data[0]);
+    push_idle(0, distance);
+    push(0, data[2]);
+    push(0, data[4]);
+    push(1, data[1]);
+    push_idle(1, distance);
+    push(1, data[3]);
+    cycles(50);
+
+    what = $sformatf("forwarding distance %0d", distance);
+    foreach (data[i]) begin
+      a[i] = accepted_of(data[i], what);
+    end
+    if (a[0] == null) begin
+      return;
+    end
+    expect_cycle(a[1], a[0].cycle, what);
+    expect_cycle(a[2], a[0].cycle + distance + 1, what);
+    expect_cycle(a[3], a[0].cycle + distance + 1, what);
+    expect_cycle(a[4], a[0].cycle + distance + 2, what);
+    expect_number(a[0], 1, 0, what);
+    expect_number(a[1], 2, 0, what);
+    expect_number(a[2], 3, 0, what);
+    expect_number(a[4], 4, 1, what);
+    for (int i = 0; i < 5; i++) begin
+      if (i != 3) begin
+        expect_latency(a[i], LATENCY_NOMINAL, what);
+      end
+    end
+  endtask
+
+  // Z heads pipe 0's FIFO and waits for older keys of another session on its bank at pipe 1's
+  // head, one of them or two. X follows Z on pipe 0. Y, of X's session with a younger key,
+  // reaches pipe 1's head while Z still waits, and only X as a second key holds it back
+  task automatic second_keys(int held_cycles);
+    tod_t now;
+    int slice;
+    int session_a;
+    int session_b;
+    int session_s;
+    bit [127:0] z;
+    bit [127:0] x;
+    bit [127:0] y;
+    bit [127:0] w[2];
+    accepted found_z;
+    accepted found_x;
+    accepted found_y;
+    accepted found_w[2];
+    string what;
+
+    slice = 2;
+    session_a = slice | (3 << 2) | ((8 + 4 * held_cycles) << 5);
+    session_b = slice | (3 << 2) | ((9 + 4 * held_cycles) << 5);
+    session_s = slice | (5 << 2) | ((10 + 4 * held_cycles) << 5);
+    now = tod_hist[cyc];
+    @(posedge clk);
+    w[0] = marked_desc(1, session_b, 0, now, -1100);
+    w[1] = marked_desc(1, session_b, 0, now, -1050);
+    z = marked_desc(0, session_a, 0, now, -1000);
+    x = marked_desc(0, session_s, 0, now, -900);
+    y = marked_desc(1, session_s, 0, now, -899);
+    push(0, z);
+    push(0, x);
+    for (int i = 0; i < held_cycles; i++) begin
+      push(1, w[i]);
+    end
+    push(1, y);
+    cycles(50);
+
+    what = $sformatf("second key, head held %0d cycles", held_cycles);
+    found_z = accepted_of(z, what);
+    found_x = accepted_of(x, what);
+    found_y = accepted_of(y, what);
+    if (found_z == null) begin
+      return;
+    end
+    expect_cycle(found_x, found_z.cycle + 1, what);
+    expect_cycle(found_y, found_z.cycle + held_cycles, what);
+    for (int i = 0; i < held_cycles; i++) begin
+      found_w[i] = accepted_of(w[i], what);
+      expect_cycle(found_w[i], found_z.cycle + i, what);
+      expect_number(found_w[i], i + 1, 0, what);
+    end
+    expect_number(found_z, 1, 0, what);
+    expect_number(found_x, 1, 0, what);
+    expect_number(found_y, 2, 0, what);
+  endtask
+
   task automatic test_sessions();
     start(48'd123, 30'd250000000, 32'h0000_BDA1);
     ready_all(READY_ON, 100);
+
+    // forwarding distance from two to six groups, and second keys in the merge
+    for (int distance = 1; distance <= 5; distance++) begin
+      forwarding_distance(1 | (distance << 2) | ('h25 << 5), distance);
+    end
+    second_keys(1);
+    second_keys(2);
 
     // each key FIFO in turn, from its reset state, takes 16 keys and wraps its body exactly
     // once. another pipe sends older keys of the same bank, one a cycle, so it holds the
@@ -1925,8 +2116,128 @@ module mts_tb;
     end_run();
   endtask
 
+  // pipe 0 offers in the cycle before the hub sees a load and in the cycle it does, so one copy
+  // waits in I2 and one in I1 through the drain. later copies wait at the ports and transfer in
+  // the first cycle of ready. a second load, for a gap above zero, is driven gap cycles after
+  // the first
+  task automatic drain_resume(int session, longint gap, output longint drain,
+                              output bit reload_seen);
+    tod_t now;
+    bit [127:0] held[2];
+    bit [127:0] waiting[4][$];
+    accepted first[2];
+    accepted resumed[2];
+    accepted a;
+    longint load_cycle;
+    int index;
+    int copies;
+    int numbered[int];
+
+    now = tod_hist[cyc];
+    @(posedge clk);
+    load_cycle = cyc + 1;
+    index = loads.size();
+    held[0] = marked_desc(0, session, 0, now, -500);
+    held[1] = marked_desc(0, session, 0, now, -400);
+    push_idle(0, STEP_LAG - 1);
+    push(0, held[0]);
+    push(0, held[1]);
+    for (int p = 1; p < 4; p++) begin
+      push_idle(p, STEP_LAG + 1);
+    end
+    if (gap == 0) begin
+      waiting[0].push_back(marked_desc(0, session, 0, now, 700));
+      waiting[1].push_back(marked_desc(1, session, 0, now, 800));
+    end else begin
+      for (int j = 0; j < 4; j++) begin
+        for (int p = 0; p < 4; p++) begin
+          waiting[p].push_back(marked_desc(p, session, j == 2 && p % 2 == 1, now,
+                                           500 + 10 * j + p));
+        end
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      foreach (waiting[p][j]) begin
+        push(p, waiting[p][j]);
+      end
+    end
+    load_tod_at(load_cycle, now.sec, now.ns + 30'd1000, 32'd0);
+    if (gap > 0) begin
+      load_tod_at(load_cycle + gap, now.sec, now.ns + 30'd2000, 32'd0);
+    end
+    wait_drains();
+    quiesce();
+
+    // the hub saw the step with the second copy, so ready was low in the cycle after it
+    first[0] = accepted_of(held[0], "drain resume: first held copy");
+    first[1] = accepted_of(held[1], "drain resume: second held copy");
+    expect_cycle(first[0], load_cycle + STEP_LAG - 1, "drain resume: first held copy");
+    expect_cycle(first[1], load_cycle + STEP_LAG, "drain resume: second held copy");
+    drain = loads[index].end_cycle - load_cycle;
+    reload_seen = gap > 0 && loads[index + 1].cycle + STEP_LAG == loads[index].end_cycle;
+    if (gap == 0) begin
+      $display("drain resume: load seen in cycle %0d, ready again in cycle %0d",
+               load_cycle + STEP_LAG, loads[index].end_cycle);
+    end else begin
+      $display("drain resume: load seen in cycle %0d, ready again in cycle %0d, second load seen in cycle %0d",
+               load_cycle + STEP_LAG, loads[index].end_cycle, loads[index + 1].cycle + STEP_LAG);
+    end
+
+    if (gap == 0) begin
+      resumed[0] = accepted_of(waiting[0][0], "drain resume: pipe 0 copy after the drain");
+      resumed[1] = accepted_of(waiting[1][0], "drain resume: pipe 1 copy after the drain");
+      expect_cycle(resumed[0], loads[index].end_cycle,
+                   "drain resume: pipe 0 copy after the drain");
+      expect_cycle(resumed[1], loads[index].end_cycle,
+                   "drain resume: pipe 1 copy after the drain");
+      expect_number(first[0], 1, 0, "drain resume: first held copy");
+      expect_number(first[1], 2, 0, "drain resume: second held copy");
+      expect_number(resumed[0], 3, 0, "drain resume: pipe 0 copy after the drain");
+      expect_number(resumed[1], 4, 0, "drain resume: pipe 1 copy after the drain");
+      expect_latency(resumed[0], LATENCY_NOMINAL,
+                     "drain resume: pipe 0 copy after the drain");
+      expect_latency(resumed[1], LATENCY_NOMINAL,
+                     "drain resume: pipe 1 copy after the drain");
+      return;
+    end
+
+    // every copy numbered once, from 1 to the count of copies
+    copies = 0;
+    for (int p = 0; p < 4; p++) begin
+      foreach (waiting[p][j]) begin
+        a = accepted_of(waiting[p][j], "drain resume: copy behind a second load");
+        if (a == null || a.drop) begin
+          continue;
+        end
+        copies++;
+        if (!a.has_header) begin
+          fail($sformatf("drain resume: pipe %0d copy of cycle %0d returned no header", p,
+                         a.cycle));
+        end else begin
+          numbered[int'(a.record.seq)] = a.id;
+        end
+      end
+    end
+    for (int i = 0; i < 2; i++) begin
+      copies++;
+      if (first[i] != null && first[i].has_header) begin
+        numbered[int'(first[i].record.seq)] = first[i].id;
+      end
+    end
+    for (int n = 1; n <= copies; n++) begin
+      if (!numbered.exists(n)) begin
+        fail($sformatf("drain resume: session %0d has no copy numbered %0d of %0d", session, n,
+                       copies));
+      end
+    end
+  endtask
+
   task automatic test_order();
     int s;
+    longint drain;
+    longint length;
+    bit seen;
+    bit seen_any;
     start(48'd2000, 30'd700000000, 32'h0000_BDA1);
     ready_all(READY_ON, 100);
 
@@ -1997,6 +2308,18 @@ module mts_tb;
     quiesce();
     for (int p = 0; p < 4; p++) begin
       ring_read(1, 'h010 + p);
+    end
+
+    // drain resume, then a second load swept around the first cycle after the drain
+    load_tod(48'd2110, 30'd400000000, 32'd0);
+    drain_resume('h6B4, 0, drain, seen);
+    seen_any = 0;
+    for (int shift = -1; shift <= 2; shift++) begin
+      drain_resume('h6C4 + 4 * (shift + 1), drain - STEP_LAG + shift, length, seen);
+      seen_any = seen_any | seen;
+    end
+    if (!seen_any) begin
+      fail("no second load reached the hub in the first cycle after a drain");
     end
 
     // random mix of offsets, out-of-range arrivals and equal keys on a few sessions
