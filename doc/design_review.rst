@@ -30,7 +30,8 @@ First review
        key of another.
      - serious
      - S2 orders heads and second keys and takes the longest prefix of heads.
-     - bench ``test=order``; slice unit bench; protocol model of the assign pipeline
+     - bench ``test=order`` and ``test=sessions`` (second keys); slice unit bench; protocol model
+       of the assign pipeline
    * - O3
      - A rank over all earlier keys counted drop markers and gave copy-drop-copy the numbers
        101 and 103.

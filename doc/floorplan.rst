@@ -1,11 +1,11 @@
 Floorplan
 =========
 
-The stamper is laid out as a rectangle of 494.64 um by 247.32 um, wide east to west. The hub
-runs the full width along the south edge, the spine strip of top-level cells lies above it, the
-four slices stand in a row above the spine, and a strip of top-level cells runs along the north
-edge. The partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the power
-grid.
+The stamper is laid out as a rectangle of 416.232 um by 209.52 um, wide east to west. A strip of
+top-level rows along the south edge holds the buffers of the pipe ports, the hub runs the full
+width above it, the spine strip of top-level cells lies above the hub, the four slices stand in a
+row above the spine, and a strip of top-level cells runs along the north edge. The partitions
+route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the power grid.
 
 .. list-table:: Outlines
    :header-rows: 1
@@ -16,85 +16,153 @@ grid.
      - Macros
      - Starting utilization
    * - ``mts_slice``
-     - 61.182 x 145.80
-     - 59.022 x 143.64
+     - 94.77 x 94.77
+     - 92.61 x 92.61
      - 8 ``fakeregfile_128x64``
-     - 61.9% (target 62%)
+     - 62.1% (target 62%)
    * - ``mts_hub``
-     - 492.48 x 60.21
-     - 490.32 x 58.05
+     - 413.64 x 71.28
+     - 411.48 x 69.12
      - 8 ``fakeregfile_64x64``
      - 64.0% (target 64%)
    * - ``mts_top``
-     - 494.64 x 247.32
-     - 492.48 x 245.16
+     - 416.232 x 209.52
+     - 413.64 x 207.36
      - the hub and four copies of the slice
-     - 55.6%
+     - 78.2% (partitions counted as macros)
 
 Utilization is the area of the cells, taps and macros over the core, counted after every flop
-has become a scan flop (``SDFHx1`` is 0.3645 um2 against 0.2916 um2 for ``DFFHQNx1``). Cores
-are 1.08 um inside the die on every side, which is four rows and twenty sites. Widths are whole
-sites (0.054 um) and heights whole rows (0.27 um).
+has become a scan flop (``SDFHx1`` is 0.3645 um2 against 0.2916 um2 for ``DFFHQNx1``). The
+partition cores are 1.08 um inside the die on every side, which is four rows and twenty sites.
+The top's core starts 1.296 um in from the west and east edges, a whole number of both sites
+(0.054 um) and M5 tracks (0.048 um), so that the partitions stand on the top's M5 tracks.
 
 Deriving the outlines
 ---------------------
 
-The slice height is set by its bank columns. Four banks of 33.6 um make 134.4 um, and a strip
-of 9.24 um of full-width rows below them takes the ring and scan pins on the west and east
-edges, so the core is 143.64 um tall. The width then follows from the first synthesis: 5,256 um2
-of cells, taps and banks at 62% need 8,477 um2, which is 59.02 um at that height.
+The first synthesis gave about 20,000 cells a slice against the plan's 62,000, so a slice with
+its banks four high (134.4 um) would be far taller than wide, and a row of four of them would
+leave over 100 um at each end of a 2:1 die. The banks therefore stand two high (67.2 um), and
+the slice is sized from its area:
 
-The hub width equals the top's core width, and its height follows from its area: 18,200 um2 of
-cells, taps and macros after the scan swap at 64% need 28,440 um2, which is 58.05 um over
-490.32 um.
+.. list-table::
+   :header-rows: 1
 
-The top height is the sum of the strips, and its width is twice that:
+   * - Quantity
+     - Slice
+     - Hub
+   * - cells, taps and macros after the scan swap (um2)
+     - 5,325 (of which banks 2,247)
+     - 18,212
+   * - starting utilization
+     - 62%
+     - 64%
+   * - core area needed (um2)
+     - 8,589
+     - 28,456
+
+The top is a stack of strips, and its width is set by the slice row:
 
 .. list-table::
    :header-rows: 1
 
    * - Strip
      - Height (um)
+     - Reason
    * - core margins
      - 2.16
+     - 1.08 um at the south and north edges
+   * - south strip
+     - 5.40
+     - the pipe ports' buffers, one pair of M5 and M6 straps
    * - hub
-     - 60.21
+     - 71.28
+     - 28,456 um2 over a core of 411.48 um, rounded up to whole rows
    * - spine
      - 31.05
+     - about 800 east-west signals on M2, M4 and M6 at 36 tracks per um on M4 and M6 and 70% use
    * - slices
-     - 145.80
+     - 94.77
+     - below
    * - north strip
-     - 8.10
+     - 4.86
+     - time-of-day counter, clock and reset entry, ring node 0
    * - die
-     - 247.32
+     - 209.52
+     -
 
-The spine height covers about 800 east-west signals on M2, M4 and M6 at 36 tracks per um on M4
-and M6 and 70% use. The slices are narrower than the plan assumed (the first synthesis gave
-about 20,000 cells a slice against 62,000), so at 62% their row is 277.1 um wide with channels
-of 10.8 um, and it is centred over the hub. The top-level areas of 107.7 um at either end of the
-row are left to the top's own cells. The outline therefore keeps the 2:1 ratio and both starting
-utilizations at the cost of those two areas. A narrower die would need a taller hub and lose the
-ratio.
+The die width is 4 slice widths, 3 channels of 10.8 um, 1.08 um at each end of the row and the
+two core margins of 1.296 um. With the strips fixed, a 2:1 die leaves the slice's aspect as the
+only free choice. Writing the slice die as ``w`` by ``h`` (each 2.16 um more than its core), the
+conditions are ``4w + 36.72 = 2 (114.75 + h)`` and ``(w - 2.16)(h - 2.16) = 8,589``, which give
+``w = 94.8`` and ``h = 94.9``. A square core of 92.61 um (343 rows, 1,715 sites) holds the
+slice at 62.1%, and the die comes out at 416.232 by 209.52 um, 1.99 to 1. The hub's width is the
+top's core width, and its height follows from its area as in the table.
 
-Macro placement
----------------
+In the routed top about 870 signal wires cross the middle of the spine (332 on M2, 312 on M4 and
+227 on M6), a little over half of the roughly 1,640 tracks there. The first global route finds
+its busiest gcells not in the middle but where the spine meets the slice pins, at 96% of what
+the detailed route can fill. With the spine cut to 27.81 um, 79 gcell edges there went over
+their capacity, so the spine keeps its 31.05 um.
 
-Macros are found by master name, never by instance name.
+Slice
+-----
 
-In a slice the eight banks stand in two columns of four, abutted north to south from the north
-edge of the core, the west column mirrored (``MY``) and the east column unturned (``R0``), so
-that every bank's pins face the lanes between the columns. Rows keep 1 um from the columns. A
-fakeregfile brings its supplies up on horizontal M4 rails, so a bank is never turned by 90
-degrees.
+Keys enter and results leave on the south edge, facing the spine, so the key FIFOs, the merge
+and the count terms fill the full-width strip of 25.4 um under the bank columns. Every lane reads
+and writes every bank, so the eight banks stand in four columns of two, abutted from the north
+edge down, and face two lane channels of 29.5 um:
 
-In the hub each pipe's two parking macros stand back to back at the north edge of its section,
-the low half unturned with its pins to the west and the high half mirrored with its pins to the
-east. Sections 0 to 3 are quarters of the core from west to east.
+.. list-table::
+   :header-rows: 1
 
-At the top the hub stands at the south-west corner of the core, and the slices stand in ring
-order (node 2 to node 5) from the west, all unturned. Mirroring a slice would put its ring input
-on the east edge, away from the slice before it in the ring, and no spine pin gains from it
-because every slice sees every key.
+   * - Column (west to east)
+     - Banks
+     - Orientation
+     - Pins face
+   * - at the west edge
+     - 0, 1
+     - ``MY``
+     - east, the west lane channel
+   * - middle pair, west half
+     - 2, 3
+     - ``R0``
+     - west, the west lane channel
+   * - middle pair, east half
+     - 4, 5
+     - ``MY``
+     - east, the east lane channel
+   * - at the east edge
+     - 6, 7
+     - ``R0``
+     - west, the east lane channel
+
+Each bank is one channel from the lane logic that reads it. The wires between the two channels
+cross the middle pair on M6, which is where the global route is busiest.
+
+A fakeregfile brings its supplies up on horizontal M4 rails, so a bank is never turned by 90
+degrees. Its M4 pins lie on the M4 tracks only when its origin is on the 0.048 um pitch, so the
+columns start just below the north edge of the core. Across the pins, the router reached them
+cleanly only with the origin 0.034 um past a multiple of the 0.048 um M5 pitch for an unturned
+bank and 0.024 um past it for a mirrored one; other offsets left shorts to the bank's own M4 rails. The middle pair
+therefore stands 0.078 um apart. The scripts find the banks by master name and compute these
+places.
+
+Hub
+---
+
+Each pipe's two parking macros stand back to back at the north edge of its section, the low
+half unturned with its pins to the west and the high half mirrored with its pins to the east,
+0.05 to 0.1 um apart by the same rule. Sections 0 to 3 are quarters of the core from west to east.
+
+Top
+---
+
+The hub stands on the south strip, and the slices stand in ring order (node 2 to node 5) from
+the west, all unturned, with channels of 10.78 to 10.83 um. Mirroring a slice would put its ring
+and scan inputs at the east end of its south edge, away from the slice before it in the ring,
+and no spine pin gains from it because every slice sees every key. Every partition origin is a
+multiple of the M5 pitch.
 
 Pin placement
 -------------
@@ -110,25 +178,22 @@ west and east edges.
      - Pins
    * - slice
      - south
-     - one group a pipe in pipe order from the west: ``key_valid[p]``, ``key_data`` bits of pipe
-       p, ``credit[p]``, ``res_valid[p]``, ``res_data`` bits of pipe p; ``init_done`` last
+     - ``ring_in`` and ``scan_in`` in the west 7 um, then one group a pipe in pipe order:
+       ``key_valid[p]``, the ``key_data`` bits of pipe p, ``credit[p]``, ``res_valid[p]``, the
+       ``res_data`` bits of pipe p, with ``init_done`` last; ``ring_out`` and ``scan_out`` in the
+       east 7 um
    * - slice
      - north
-     - clocks, resets, ``scan_en``, ``test_mode``, ``slice_id``, between the bank columns
-   * - slice
-     - west, east
-     - ``ring_in`` and ``scan_in`` west, ``ring_out`` and ``scan_out`` east, below the columns
+     - clocks, resets, ``scan_en``, ``test_mode``, ``slice_id``, over the west lane channel
    * - hub
      - south
      - each pipe's descriptor and header ports under its section, in pipe order
    * - hub
      - north
-     - each pipe's key, results from the four slices and credits over its section, on both sides
-       of its macros; time of day, ``slice_ready``, clocks and resets in a 20 um stretch in the
-       middle
-   * - hub
-     - west, east
-     - ``ring_in`` and ``scan_in`` west, ``ring_out`` and ``scan_out`` east
+     - ``ring_in`` and ``scan_in`` in the west 9 um, ``ring_out`` and ``scan_out`` in the east
+       9 um; each pipe's key, results from the four slices and credits over its section on both
+       sides of its macros; time of day, ``slice_ready``, clocks and resets in a 20 um stretch
+       in the middle
    * - top
      - south
      - every pipe port straight under the hub pin of the same name
@@ -138,7 +203,16 @@ west and east edges.
        them, ``tod_sec`` and ``tod_ns`` east of them
    * - top
      - west, east
-     - ``ring_in`` and ``scan_in`` west, ``ring_out`` and ``scan_out`` east
+     - ``ring_in`` and ``scan_in`` west, ``ring_out`` and ``scan_out`` east, level with the
+       spine
+
+Beside the hub and the slices only a strip of about 1 um reaches the side edges of the die, so
+the partitions keep their ring and scan pins on the edges that face the spine, and the top's own
+side pins are level with the spine.
+
+Every port of every level gets a buffer of its own after the chains are stitched, which keeps
+inner loads off the port nets that a partition's timing views describe. The top's pipe port
+buffers stand in the south strip, beside the ports and the hub pins.
 
 Power grid
 ----------
@@ -170,14 +244,59 @@ Power grid
 
 The M5 pitch puts at least one strap of each net over every macro, whose M4 rails it joins. The
 M6 to M7 connections use a cut pitch of 0.078 um and the M8 to M9 connections 0.114 um, because
-the default via arrays break the kit's cut spacing there. The static drop limit of 3% per rail is
-shared as 2% for the top and 1% for each partition, with 1.5 mW for each SRAM macro. No drop has
-been computed yet.
+the default via arrays break the kit's cut spacing there. The south strip is 5.4 um tall so that
+one pair of M6 straps runs along it. The static drop limit of 3% per rail is shared as 2% for the
+top and 1% for each partition, with 1.5 mW for each SRAM macro. No drop has been computed yet.
 
 Taps stand every 25 um in every row (the kit's limit is 30 um), and the rows beside macros and
-partitions end 1 um and 1.08 um from them. The channels between slices are 10.8 um wide, so their
-rows are under the 14 um that the tap placer needs, and whether cells there are within reach of a
-tap is not yet checked.
+partitions end 1 um and 1.08 um from them. Every row ends in a tap cell, so the rows of the
+channels between the slices, 8.6 um long, have a tap within reach at both ends.
+
+Clock trees
+-----------
+
+Each level builds one tree for ``clk`` and one for ``ring_clk`` from the clock port, with LVT
+buffers only (``BUFx4``, ``BUFx8`` and ``BUFx12``, ``BUFx12`` at the root), no inverters, and clock
+wires priced as M5. The root clock gates stay where the RTL puts them, one copy each. Skew is
+bounded at 25 ps in a partition and 30 ps at the top.
+
+The tree builder would put the SRAMs on a tree of their own, clocked far earlier than the
+registers beside them. Their ``rclk`` and ``wclk`` pins are therefore taken off the clock net
+before the tree is built. Afterwards each macro gets a ``BUFx12`` beside its pins, driven from
+the net that feeds the nearest register leaf at the depth that most leaves have, so the macro is
+clocked with the registers around it. Its two clock pins (25 fF each) load a leaf buffer too
+heavily to share one: the first trial hung them on leaves directly and left hold misses of
+100 ps at the banks.
+
+At the top the partitions are sinks whose own tree delay comes from their timing views, so the
+tree reaches the hub's and the slices' clock pins earlier than its own registers.
+
+After the tree the constraints are read again with the tree built, so that the port budgets count
+from the mean clock arrival, and setup and hold are repaired at SS and FF together, with 5 ps of
+setup margin and, in the partitions, 6 ps of hold margin for the flat timing, which reads a few
+ps worse.
+
+Routing
+-------
+
+The global route holds back a quarter of each layer's tracks for the detailed route, except M6
+in the slice and the hub, where 10% is held back. There M6 is the only layer that crosses the
+middle bank pair and the parking macros, and the detailed route closed clean with the smaller
+reserve. The detailed route is followed by a repair on exact extraction, routed again in each
+round.
+
+The routed layout is then extracted by the open extractor that the sign-off uses, with the same
+cut resistances, and repaired once more on those parasitics before the fill cells go in. The
+router's own extraction read about a third of their capacitance, and a slice that it judged at
++10 ps came out at -28 ps at the sign-off. Fill uses the plain filler cells of each threshold
+voltage, without decaps, whose M1 can break spacing to wires placed before them.
+
+The GDS is merged by KLayout from the final DEF and the cells' layouts. The fakeregfiles have no
+layout and stay empty. A partition's LEF view (every used layer blocked over the die) and its
+Liberty views, one session for each of SS, FF and TT, are written from the final layout with the
+open extractor's parasitics and the constraints without the input driving cells. Views written from a
+placement without a clock tree carried a second clock-to-output arc at the slew of the unbuffered
+clock net (3 ns at the flops), by which a hub output missed its budget at the top by 168 ps.
 
 Scan chains
 -----------
@@ -217,8 +336,9 @@ Checks
 ``scripts/check_floorplan.tcl`` holds a placed DEF and the level's settings to this page: the
 starting utilization within one point below and eight points above the target (repair and
 clock buffers add area after the start), macros fixed, unturned or mirrored and facing as
-described, no cell within the halo of a macro, banks of a column at most 1 um apart, every pin
-on its edge and on M4 or M5, no signal routing range above M6 in a partition or M7 at the top,
-supply pins on M6 in a partition, and chain counts, lengths of at most 950, one clock for every
-flop of a chain, no chain ending on a synchronizer's first stage, and every scan flop on exactly
-one chain.
+described, no cell within the halo of a macro, banks of a column at most 1 um apart, the die
+between 1.9 and 2.1 times as wide as tall and no channel between slices over 12 um at the top,
+every pin on its edge and on M4 or M5, no signal routing range above M6 in a partition or M7 at
+the top and no signal wire above it in a routed DEF, supply pins on M6 in a partition, and chain
+counts, lengths of at most 950, one clock for every flop of a chain, no chain ending on a
+synchronizer's first stage, and every scan flop on exactly one chain.

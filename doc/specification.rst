@@ -309,5 +309,6 @@ younger.
 The models leave out the resets, the ring, the configuration transfers, the drop-numbering
 option, more than two lanes, groups on two banks, the 32-bit wrap and the modulo-4 s compare.
 Their counterexamples are scenarios of the block bench: the drain resume with and without a
-second load, the forwarding distance swept from one to five groups, and a second key that
-holds back another pipe's head.
+second load (``test=order``), a session left out for one to five cycles between its groups, so
+that its base comes from each forwarding distance and from the bank (``test=sessions``), and a
+second key that holds back another pipe's head (``test=sessions``).
