@@ -63,6 +63,10 @@ foreach inst $macros {
             set position [lsearch -exact [lsort -integer -unique [lmap other $by_x {[$other getBBox] xMin}]] [$box xMin]]
             set wanted [expr {$position % 2 ? "east" : "west"}]
         }
+        channels {
+            set position [lsearch -exact [lsort -integer -unique [lmap other $by_x {[$other getBBox] xMin}]] [$box xMin]]
+            set wanted [expr {$position % 2 ? "west" : "east"}]
+        }
         default {
             set wanted $facing
         }
@@ -98,6 +102,30 @@ foreach a $macros {
             if {$gap > 1.0 && $gap < 20.0} {
                 fail "[$a getName] and [$b getName] stand $gap um apart in their column"
             }
+        }
+    }
+}
+
+# die shape and the channels between partitions
+if {[info exists die_aspect]} {
+    set ratio [expr {double([$die dx]) / [$die dy]}]
+    if {$ratio < [lindex $die_aspect 0] || $ratio > [lindex $die_aspect 1]} {
+        fail [format "die is %.3f wide for its height, outside %s" $ratio $die_aspect]
+    }
+}
+if {[info exists channel_limit]} {
+    set row {}
+    foreach inst $by_x {
+        if {[[$inst getMaster] getName] eq $channel_master} {
+            lappend row $inst
+        }
+    }
+    for {set i 1} {$i < [llength $row]} {incr i} {
+        set west [[lindex $row [expr {$i - 1}]] getBBox]
+        set east [[lindex $row $i] getBBox]
+        set gap [um [expr {[$east xMin] - [$west xMax]}]]
+        if {$gap > $channel_limit} {
+            fail "the channel east of [[lindex $row [expr {$i - 1}]] getName] is $gap um wide, over $channel_limit"
         }
     }
 }
@@ -140,7 +168,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# routing layers: signals up to the level's top layer, supply pins of a partition on M6
+# routing layers: signals up to the level's top layer
 set highest [[$tech findLayer $top_routing_layer] getRoutingLevel]
 foreach range [list $signal_layers $clock_layers] {
     set upper [lindex [split $range -] 1]
@@ -148,24 +176,32 @@ foreach range [list $signal_layers $clock_layers] {
         fail "routing range $range reaches above $top_routing_layer"
     }
 }
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    foreach wire [list [$net getWire]] {
-        if {$wire eq "NULL"} {
-            continue
-        }
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} {
-                continue
-            }
-            if {[[$shape getTechLayer] getRoutingLevel] > $highest} {
-                fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+
+# signal wires, read from the DEF's NETS section since the database's wire
+# iterators are not reached from this shell
+set file [open $def]
+set in_nets 0
+set too_high {}
+while {[gets $file line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+        set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+        break
+    } elseif {$in_nets} {
+        foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} $line] {
+            set found [$tech findLayer $layer]
+            if {$found ne "NULL" && [$found getRoutingLevel] > $highest} {
+                dict incr too_high $layer
             }
         }
     }
 }
+close $file
+dict for {layer count} $too_high {
+    fail "$count signal wires are routed on $layer"
+}
+
+# supply pins of a partition on M6
 if {$top_routing_layer eq "M6"} {
     foreach supply {VDD VSS} {
         set found 0

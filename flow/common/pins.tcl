@@ -63,3 +63,22 @@ proc unplaced_pins {} {
     }
     return $names
 }
+
+# largest multiple of the pitch at or below a value, in microns
+proc on_pitch {value pitch} {
+    return [expr {$pitch * floor($value / $pitch + 1e-6)}]
+}
+
+# A fakeregfile's M4 pins are 0.024 um wide at its pin edge, and the router
+# reaches them cleanly only at some offsets across the M5 tracks: unturned
+# macros routed clean 0.034 um past a multiple of the 0.048 um pitch and
+# mirrored ones 0.024 um past it, where other offsets left shorts to the
+# macro's own M4 rails. The macro moves by less than one pitch, east or west,
+# to the next such place.
+proc pin_access_x {x orientation direction} {
+    set pitch 0.048
+    set offset [expr {$orientation eq "MY" ? 0.024 : 0.034}]
+    set steps [expr {($x - $offset) / $pitch}]
+    set steps [expr {$direction eq "east" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+    return [expr {round(($offset + $steps * $pitch) * 1000) / 1000.0}]
+}

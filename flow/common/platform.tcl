@@ -11,6 +11,17 @@ foreach vt {L R SL} {
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 
+# each threshold voltage fills its own gaps; the fill goes in after routing,
+# so the decaps, whose M1 can break spacing to wires, are left out
+set filler_masters {}
+set gds_files {}
+foreach vt {L R SL} {
+    foreach fill {FILLERxp5 FILLER} {
+        lappend filler_masters ${fill}_ASAP7_75t_$vt
+    }
+    lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+
 # scan flops carry only QN, as do the plain flops that they replace, and
 # every flop becomes LVT
 set scan_swaps {}
@@ -45,6 +56,28 @@ proc read_libraries {corner} {
     }
     foreach block $block_views {
         read_liberty $::env(BUILD_DIR)/$block/${block}_$corner.lib
+    }
+}
+
+# setup and hold are repaired at both corners in one session
+proc read_corner_libraries {corners} {
+    global lib_dir corner_tags macro_masters block_views
+    define_corners {*}$corners
+    foreach corner $corners {
+        set tag [dict get $corner_tags $corner]
+        foreach vt {L R SL} {
+            foreach group {AO INVBUF OA SIMPLE} {
+                set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+                read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_${date}.lib.gz
+            }
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+        }
+        foreach macro $macro_masters {
+            read_liberty -corner $corner $lib_dir/$macro.lib
+        }
+        foreach block $block_views {
+            read_liberty -corner $corner $::env(BUILD_DIR)/$block/${block}_$corner.lib
+        }
     }
 }
 

@@ -19,7 +19,7 @@ proc utilization {{core_box {}}} {
     return [expr {100.0 * $area / $core_area}]
 }
 
-proc report_stage {stage {timing 1}} {
+proc report_stage {stage {timing 1} {corners {}}} {
     set out $::env(BUILD_DIR)/$::env(DESIGN)
     set block [ord::get_db_block]
     set die [$block getDieArea]
@@ -44,6 +44,12 @@ proc report_stage {stage {timing 1}} {
     if {$timing} {
         puts $summary [format "setup_wns_ps %.1f" [worst_slack -max]]
         puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max]]
+        puts $summary [format "hold_wns_ps %.1f" [worst_slack -min]]
+        puts $summary [format "hold_tns_ps %.1f" [total_negative_slack -min]]
+        foreach corner $corners {
+            puts $summary [format "setup_wns_${corner}_ps %.1f" [worst_slack -max -corner $corner]]
+            puts $summary [format "hold_wns_${corner}_ps %.1f" [worst_slack -min -corner $corner]]
+        }
     }
     puts $summary "elapsed_s [elapsed_run_time]"
     close $summary

@@ -8,7 +8,9 @@ set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
 set section [expr {($core_xhi - $core_xlo) / 4}]
 
 # parking macros, a back-to-back pair at the north edge of each pipe's
-# section, with the low half's pins facing west and the high half's east
+# section, with the low half's pins facing west and the high half's east;
+# the origin stays on the M4 pitch, which puts the M4 pins on tracks, and the
+# pair stands 0.05 to 0.1 um apart where the pins route clean
 set macro_width 8.36
 set macro_height 28.0
 set found 0
@@ -21,11 +23,13 @@ foreach inst [$block getInsts] {
         error "parking macro $name names no pipe"
     }
     set middle [expr {$core_xlo + ($pipe + 0.5) * $section}]
-    set y [expr {$core_yhi - $macro_height}]
+    set y [on_pitch [expr {$core_yhi - $macro_height}] 0.048]
+    set low_x [pin_access_x [expr {$middle - $macro_width}] R0 west]
     if {$half eq "low"} {
-        place_macro -macro_name $name -location [list [expr {$middle - $macro_width}] $y] -orientation R0 -exact
+        place_macro -macro_name $name -location [list $low_x $y] -orientation R0 -exact
     } else {
-        place_macro -macro_name $name -location [list $middle $y] -orientation MY -exact
+        set x [pin_access_x [expr {$low_x + $macro_width + 0.05}] MY east]
+        place_macro -macro_name $name -location [list $x $y] -orientation MY -exact
     }
     $inst setPlacementStatus FIRM
     incr found
@@ -48,6 +52,13 @@ for {set pipe 0} {$pipe < 4} {incr pipe} {
     place_pin_row south $from [expr {$from + $section - 2.0}] M5 $names
 }
 
+# ring and scan at the two ends of the north edge, in at the west and out at
+# the east, where the top's spine rows meet them; on the side edges only a
+# strip of 1 um would lead them out
+set end_width 9.0
+place_pin_row north 2.0 [expr {2.0 + $end_width}] M5 [ports ring_in* scan_in*]
+place_pin_row north [expr {$die_width - 2.0 - $end_width}] [expr {$die_width - 2.0}] M5 [ports ring_out* scan_out*]
+
 # spine pins on the north edge, each pipe's keys, results and credits over its
 # section on both sides of its macros, and the shared pins in the middle
 set shared_width 20.0
@@ -62,7 +73,11 @@ for {set pipe 0} {$pipe < 4} {incr pipe} {
     }
     set west_from [expr {$core_xlo + $pipe * $section + 1.0}]
     set east_to [expr {$core_xlo + ($pipe + 1) * $section - 1.0}]
-    if {$pipe == 1} {
+    if {$pipe == 0} {
+        set west_from [expr {$end_width + 2.5}]
+    } elseif {$pipe == 3} {
+        set east_to [expr {$die_width - $end_width - 2.5}]
+    } elseif {$pipe == 1} {
         set east_to [expr {$middle - $shared_width / 2}]
     } elseif {$pipe == 2} {
         set west_from [expr {$middle + $shared_width / 2}]
@@ -76,7 +91,3 @@ for {set pipe 0} {$pipe < 4} {incr pipe} {
 }
 place_pin_row north [expr {$middle - $shared_width / 2}] [expr {$middle + $shared_width / 2}] M5 \
     [ports clk rst_n scan_en test_mode tod_step tod_sec* tod_ns* slice_ready* ring_rst_n ring_clk]
-
-# ring and scan on the west and east edges
-place_pin_row west 2.0 [expr {$die_height - 2.0}] M4 [ports ring_in* scan_in*]
-place_pin_row east 2.0 [expr {$die_height - 2.0}] M4 [ports ring_out* scan_out*]

@@ -3,8 +3,8 @@ set macro_masters {fakeregfile_128x64}
 set block_views {}
 
 # floorplan
-set die_area {0 0 61.182 145.8}
-set core_area {1.08 1.08 60.102 144.72}
+set die_area {0 0 94.77 94.77}
+set core_area {1.08 1.08 93.69 93.69}
 set utilization_target 62
 set macro_halo 1.0
 set pin_layers {M4 M5}
@@ -20,11 +20,26 @@ set scan_last_excluded {*stage1*}
 # placement
 set place_density 0.70
 
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_skew 25
+
+# repair, in ps
+# A partition keeps hold in hand for the flat timing, which reads a few ps worse.
+set setup_margin 5
+set hold_margin 6
+
+# routing
+# M6 over the middle bank pair carries the lanes' crossing wires alone, and
+# the detailed route closed clean there with less of it held back.
+set route_adjustment {M2-M6 0.25 M6 0.10}
+
 # layout checks
 set top_routing_layer M6
-set macro_facing inward
+set macro_facing channels
 set pin_sides {
     key_* south credit* south res_* south init_done south
     clk north rst_n north scan_en north test_mode north slice_id* north ring_rst_n north ring_clk north
-    ring_in* west scan_in* west ring_out* east scan_out* east
+    ring_in* south scan_in* south ring_out* south scan_out* south
 }

@@ -17,13 +17,20 @@ proc instances_of {master} {
     return [lsort -dictionary $names]
 }
 
-# hub along the south edge
+# hub along the south edge, above a strip of rows that holds the buffers of
+# the pipe ports
 set hubs [instances_of mts_hub]
 if {[llength $hubs] != 1} {
     error "the top needs one hub, found [llength $hubs]"
 }
 set hub [lindex $hubs 0]
-place_macro -macro_name $hub -location [list $core_xlo $core_ylo] -orientation R0 -exact
+
+# A partition's pins lie on its own M5 tracks, so every partition stands at
+# a multiple of the M5 pitch, which puts them on the top's tracks as well. The
+# core starts 1.296 um in, a multiple of both that pitch and the site.
+set pitch 0.048
+set hub_y [expr {$core_ylo + $south_height}]
+place_macro -macro_name $hub -location [list [on_pitch $core_xlo $pitch] $hub_y] -orientation R0 -exact
 [$block findInst $hub] setPlacementStatus FIRM
 set hub_height [ord::dbu_to_microns [[[$block findInst $hub] getMaster] getHeight]]
 
@@ -38,13 +45,13 @@ set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
 set row_width [expr {4 * $slice_width + 3 * $channel_width}]
 set site_width 0.054
 set row_x [expr {$core_xlo + $site_width * round(($core_xhi - $core_xlo - $row_width) / 2 / $site_width)}]
-set row_y [expr {$core_ylo + $hub_height + $spine_height}]
+set row_y [expr {$hub_y + $hub_height + $spine_height}]
 if {$row_y + $slice_height + $north_height > $core_yhi + 0.001} {
     error "hub, spine, slices and north strip are taller than the core"
 }
 set index 0
 foreach slice $slices {
-    set x [expr {$row_x + $index * ($slice_width + $channel_width)}]
+    set x [on_pitch [expr {$row_x + $index * ($slice_width + $channel_width)}] $pitch]
     place_macro -macro_name $slice -location [list $x $row_y] -orientation R0 -exact
     [$block findInst $slice] setPlacementStatus FIRM
     incr index
@@ -103,6 +110,9 @@ place_pin_row north [expr {$middle - 2 * $channel_width}] [expr {$middle + 2 * $
 place_pin_row north [expr {$middle - 120.0}] [expr {$middle - 2 * $channel_width - 1.0}] M5 [ports tod_load tod_incr*]
 place_pin_row north [expr {$middle + 2 * $channel_width + 1.0}] [expr {$middle + 120.0}] M5 [ports tod_sec* tod_ns*]
 
-# ring and scan, in on the west and out on the east
-place_pin_row west 2.0 [expr {$die_height - 2.0}] M4 [ports ring_in* scan_in*]
-place_pin_row east 2.0 [expr {$die_height - 2.0}] M4 [ports ring_out* scan_out*]
+# ring and scan, in on the west and out on the east, level with the spine,
+# since beside the hub and the slices only a 1 um strip reaches the edge
+set spine_from [expr {$hub_y + $hub_height + 1.0}]
+set spine_to [expr {$row_y - 1.0}]
+place_pin_row west $spine_from $spine_to M4 [ports ring_in* scan_in*]
+place_pin_row east $spine_from $spine_to M4 [ports ring_out* scan_out*]

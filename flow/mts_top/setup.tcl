@@ -3,10 +3,11 @@ set macro_masters {}
 set block_views {mts_hub mts_slice}
 
 # floorplan
-set die_area {0 0 494.64 247.32}
-set core_area {1.08 1.08 493.56 246.24}
+set die_area {0 0 416.232 209.52}
+set core_area {1.296 1.08 414.936 208.44}
+set south_height 5.4
 set spine_height 31.05
-set north_height 8.1
+set north_height 4.86
 set channel_width 10.8
 set block_halo 1.08
 set pin_layers {M4 M5}
@@ -22,7 +23,22 @@ set scan_last_excluded {*stage1*}
 # placement
 set place_density 0.60
 
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_skew 30
+
+# repair, in ps
+set setup_margin 5
+set hold_margin 0
+
+# routing
+set route_adjustment {M2-M7 0.25}
+
 # layout checks
+set die_aspect {1.9 2.1}
+set channel_master mts_slice
+set channel_limit 12.0
 set utilization_target {}
 set macro_halo $block_halo
 set top_routing_layer M7

@@ -4,10 +4,11 @@ set out $::env(BUILD_DIR)/$design
 set corner $::env(CORNER)
 
 read_libraries $corner
-read_db $out/2_place.odb
+read_db $out/6_final.odb
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $out/6_final.spef
 
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 if {$corner eq "ss"} {

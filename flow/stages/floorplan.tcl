@@ -1,4 +1,5 @@
 source flow/common/platform.tcl
+source $::env(PNR_HOOKS)
 source flow/common/pins.tcl
 source flow/common/grid.tcl
 source flow/common/scan.tcl
@@ -12,6 +13,7 @@ read_verilog $::env(NETLIST)
 link_design $design
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
+estimate_by_rules $platform_dir/rcx_patterns.rules
 
 initialize_floorplan -die_area $die_area -core_area $core_area -site $site
 source $platform_dir/openRoad/make_tracks.tcl

@@ -1,0 +1,43 @@
+# The routed design is timed on the parasitics of the sign-off's extractor and
+# repaired in place, because the router's own extraction read about a third of
+# their capacitance and left setup misses of up to 30 ps unseen.
+source flow/common/platform.tcl
+source $::env(PNR_HOOKS)
+source flow/common/report.tcl
+source flow/$::env(DESIGN)/setup.tcl
+set out $::env(BUILD_DIR)/$design
+set rules $platform_dir/rcx_patterns.rules
+
+read_corner_libraries {ss ff}
+read_db $out/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+aim_at_signoff
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+estimate_by_rules $rules
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach corner {ss ff} {
+    read_spef -corner $corner $out/5_route.spef
+}
+report_stage 6_final_before 1 {ss ff}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $out/6_final_route_drc.rpt -verbose 1
+
+filler_placement $filler_masters
+global_connect
+check_placement
+puts "route violations [count_route_violations $out/6_final_drc.rpt]"
+
+write_db $out/6_final.odb
+write_def $out/6_final.def
+
+extract_exact $rules
+report_stage 6_final 1 {ss ff}
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $out/6_final_hold.rpt

@@ -1,0 +1,37 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+L2-00,2026-12-22,mts_slice,place,-34.6,-79.1,,,,5571,first round: 61.2 x 145.8 um with four-high bank columns
+L2-00,2026-12-22,mts_hub,place,-37.6,-89.6,,,,18780,first round: 492.5 x 60.2 um
+L2-00,2026-12-22,mts_top,place,-187.5,-697.5,,,,,first round: 494.6 x 247.3 um; scan_in path timed at the functional period
+L2-01,2026-12-22,mts_slice,place,20.6,0.0,,,,5558,square slice 94.77 um with banks two high in four columns
+L2-01,2026-12-22,mts_hub,place,-14.9,-14.9,,,,18729,hub 413.64 x 71.28 um
+L2-01,2026-12-22,mts_top,place,-357.7,-1984.0,,,,,func: scan_out of slice 0 to the east edge -357.7; hub p3_hdr_desc -162 through a view written without a tree
+L2-02,2026-12-22,mts_slice,route,,,,,607,,bank pins reached only at some offsets from the M5 tracks; 57 after the first offset rule; middle pair 0.008 um apart broke obstruction spacing
+L2-02,2026-12-22,mts_slice,route,-3.6,-3.6,-100.6,,0,,bank origins on the M4 pitch and at the offsets that route clean
+L2-03,2026-12-22,mts_slice,route,-3.6,-3.6,-100.6,,0,,bank clock pins hung on register leaves directly: 151 fF on one BUFx4 leaf
+L2-03,2026-12-22,mts_slice,route,93.6,0.0,-11.5,,0,,a BUFx12 per bank beside its pins; input ports still miss hold
+L2-03,2026-12-22,mts_slice,route,12.2,0.0,10.2,,0,,repair on the routed layout added
+L2-04,2026-12-22,mts_top,groute,,,,2173,,,global route failed: partition ring and scan pins beside the hub and slices in 1 um strips
+L2-04,2026-12-22,mts_top,route,,,,,,,router found no access to any partition pin: partition origins off the M5 pitch
+L2-04,2026-12-22,mts_top,cts,-38.5,-125.0,4.9,,,,func: pipe port buffers placed in the spine 70 um from their ports
+L2-04,2026-12-22,mts_top,route,19.8,0.0,-23.7,,0,,func: tree balanced on estimates that overstated the spine's clock wires by 140 ps
+L2-04,2026-12-22,mts_top,route,8.0,0.0,5.7,,0,,south strip for pipe port buffers; estimates by the extraction rules
+L2-05,2026-12-22,mts_slice,final,-32.8,-32.8,6.3,,0,,sign-off slack; the flow had judged this layout at +12.3 ps
+L2-05,2026-12-22,mts_slice,final,-27.8,-260.2,5.4,,0,,sign-off slack with the flow aiming at the sign-off's tables; judged at +9.8 ps
+L2-05,2026-12-22,mts_slice,final,31.3,0.0,10.3,,0,,sign-off slack after a repair on the sign-off extractor's parasitics
+L2-05,2026-12-22,mts_hub,final,22.4,0.0,6.1,,0,,sign-off slack after the same repair
+L2-06,2026-12-22,mts_slice,place,29.9,0.0,,,,5612,setup repair at placement; func 25.6
+L2-06,2026-12-22,mts_slice,cts,1.9,0.0,7.4,,,5847,
+L2-06,2026-12-22,mts_slice,groute,7.2,0.0,8.0,16,,5914,overflow against the held-back capacity; every such edge has free tracks
+L2-06,2026-12-22,mts_slice,route,22.7,0.0,8.7,,0,5914,
+L2-06,2026-12-22,mts_slice,final,31.8,0.0,10.7,,0,5950,sign-off slack PASS
+L2-06,2026-12-22,mts_hub,place,10.1,0.0,,,,18973,func 1.2
+L2-06,2026-12-22,mts_hub,cts,0.5,0.0,-4.0,,,21095,
+L2-06,2026-12-22,mts_hub,groute,12.7,0.0,6.0,3,,21928,
+L2-06,2026-12-22,mts_hub,route,20.3,0.0,6.1,,0,22065,
+L2-06,2026-12-22,mts_hub,final,18.7,0.0,6.4,,0,22196,sign-off slack PASS; 32667 hold buffers
+L2-06,2026-12-22,mts_top,place,-2.7,-2.7,,,,67426,func -9.3 on a scan port path and +32.0 on the rest
+L2-06,2026-12-22,mts_top,cts,-15.5,-31.1,5.2,,,67546,partition views now timed on the sign-off extractor's parasitics
+L2-06,2026-12-22,mts_top,groute,14.2,0.0,5.6,17,,67649,first global route 24 edges
+L2-06,2026-12-22,mts_top,route,7.3,0.0,6.9,,0,67940,
+L2-06,2026-12-22,mts_top,final,2.2,0.0,6.9,,0,68043,sign-off slack PASS; partitions by their timing views; worst p3_hdr_ready into the hub
+L2-07,2026-12-22,all,check,,,,,,,layout check: three bad inputs fail as meant; good placed DEFs pass
