@@ -82,7 +82,8 @@
   "spec": "doc/specification.rst",
   "model": "tb/mts_model.sv",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {

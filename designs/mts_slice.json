@@ -82,6 +82,7 @@
   "spec": "doc/specification.rst",
   "model": "tb/mts_model.sv",
   "macros": [
+    "fakeregfile_64x64",
     "fakeregfile_128x64"
   ],
   "platform": "asap7",
