@@ -19,7 +19,7 @@ equiv-hub: $(BUILD_DIR)/mts_hub/equiv/equiv.pass
 equiv-slice: $(BUILD_DIR)/mts_slice/equiv/equiv.pass
 equiv-top: $(BUILD_DIR)/mts_top/equiv/equiv.pass
 
-# $(call run_equiv,TOP,FILES,BLACKBOX)
+# $(call run_equiv,TOP,FILES,BLACKBOX[,REMOVED_OUTPUTS,CONSTANTS])
 # eqcheck refuses a path through a symbolic link and inputs in its working folder, so it runs
 # in the real build folder with its inputs one folder below
 define run_equiv
@@ -28,7 +28,7 @@ define run_equiv
 	@set -e; \
 	work=$$(realpath -m $(@D)); rm -rf $$work; mkdir -p $$work/in; \
 	cp $< $$work/in/net.v; cp -r $(BUILD_DIR)/$(1)/synth/stages $$work/in/stages; \
-	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(3)) \
+	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(3)) $(addprefix --remove-port ,$(4)) \
 		--threads $(EQUIV_THREADS) --findings $$work/in/ref.found -o $$work/in/ref.v $(abspath $(2)) > $$work/ref.log 2>&1 \
 		|| { tail -20 $$work/ref.log; exit 1; }; \
 	touch $$work/in/ref.v.boxes; \
@@ -46,6 +46,7 @@ define run_equiv
 	  echo "clock: [clk, ring_clk]"; \
 	  echo "reset: {rst_n: 0, ring_rst_n: 0}"; \
 	  echo "reset_cycles: 4"; \
+	  $(if $(5),echo "constants: $(5)";) \
 	  echo "control_rule: off"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
@@ -78,3 +79,67 @@ $(BUILD_DIR)/mts_slice/equiv/equiv.pass: $(EQUIV_NETLIST_mts_slice) tools/eqchec
 
 $(BUILD_DIR)/mts_top/equiv/equiv.pass: $(EQUIV_NETLIST_mts_top) tools/eqcheck.mk
 	$(call run_equiv,mts_top,$(TOP_FILES),mts_hub mts_slice)
+
+# equivalence of each level's final layout with its RTL, in the functional mode
+
+EQUIV_FINAL_DIR = $(BUILD_DIR)/eqfinal
+EQUIV_FINAL_PNR ?= laypnr -threads $(EQUIV_THREADS) -no_splash -exit
+EQUIV_FINAL_WALL_S ?= 900
+EQUIV_FINAL_CONSTANTS := {scan_en: 0, test_mode: 0}
+EQUIV_FINAL_REMOVED := scan_out
+
+# the final database, before its DEF
+final_layout = $(firstword $(wildcard $(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/6_final.def))
+
+.PHONY: equiv-final equiv-final-hub equiv-final-slice equiv-final-top equiv-final-broken
+equiv-final: equiv-final-slice equiv-final-hub equiv-final-top
+equiv-final-hub equiv-final-slice equiv-final-top: equiv-final-%: $(EQUIV_FINAL_DIR)/mts_%/check/equiv.pass
+
+# The layout is copied first, since the flow may rewrite it during the check, and is named as
+# no prerequisite, so that the check never starts the layout flow. The netlist leaves out fill
+# and taps. Its scan outputs are taken off a copy, as they are off the reference, because the
+# RTL ties them to zero and the stitched chains drive them.
+$(foreach level,mts_hub mts_slice mts_top,$(EQUIV_FINAL_DIR)/$(level)/netlist.v): $(EQUIV_FINAL_DIR)/%/netlist.v: FORCE
+	@mkdir -p $(@D)
+	@set -e; \
+	layout="$(call final_layout,$*)"; \
+	if [ -z "$$layout" ]; then echo "equivalence of $*: no final layout in $(BUILD_DIR)/$*"; exit 1; fi; \
+	rm -f $(@D)/6_final.odb $(@D)/6_final.def; cp $$layout $(@D)/; \
+	echo "$$layout $$(date -r $$layout '+%F %T') md5 $$(md5sum < $(@D)/$$(basename $$layout) | cut -c1-32)" > $(@D)/layout.txt; \
+	echo "equivalence of $*: netlist of $$(cat $(@D)/layout.txt)"; \
+	LEVEL=$* DB=$(@D)/$$(basename $$layout) NETLIST=$(@D)/final.v \
+		$(EQUIV_FINAL_PNR) scripts/scan_shift.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }; \
+	awk -v ports="$(EQUIV_FINAL_REMOVED)" -f tools/remove_outputs.awk $(@D)/final.v > $@.new; \
+	mv $@.new $@
+
+$(EQUIV_FINAL_DIR)/%/check/equiv.pass: EQUIV_WALL_S = $(EQUIV_FINAL_WALL_S)
+
+$(EQUIV_FINAL_DIR)/mts_hub/check/equiv.pass: $(EQUIV_FINAL_DIR)/mts_hub/netlist.v tools/eqcheck.mk
+	$(call run_equiv,mts_hub,$(HUB_FILES),,$(EQUIV_FINAL_REMOVED),$(EQUIV_FINAL_CONSTANTS))
+
+$(EQUIV_FINAL_DIR)/mts_slice/check/equiv.pass: $(EQUIV_FINAL_DIR)/mts_slice/netlist.v tools/eqcheck.mk
+	$(call run_equiv,mts_slice,$(SLICE_FILES),,$(EQUIV_FINAL_REMOVED),$(EQUIV_FINAL_CONSTANTS))
+
+$(EQUIV_FINAL_DIR)/mts_top/check/equiv.pass: $(EQUIV_FINAL_DIR)/mts_top/netlist.v tools/eqcheck.mk
+	$(call run_equiv,mts_top,$(TOP_FILES),mts_hub mts_slice,$(EQUIV_FINAL_REMOVED),$(EQUIV_FINAL_CONSTANTS))
+
+# The slice's final netlist with one AND gate made an OR must be found unequal, with exit 1.
+# No answer (exit 2) or a refusal does not count.
+EQUIV_FINAL_BROKEN = $(EQUIV_FINAL_DIR)/broken
+EQUIV_BROKEN_CELL ?= AND2x2_ASAP7_75t_R
+EQUIV_BROKEN_INTO ?= OR2x2_ASAP7_75t_R
+
+equiv-final-broken: $(EQUIV_FINAL_DIR)/mts_slice/netlist.v
+	rm -rf $(EQUIV_FINAL_BROKEN) && mkdir -p $(EQUIV_FINAL_BROKEN)
+	awk -v from=$(EQUIV_BROKEN_CELL) -v into=$(EQUIV_BROKEN_INTO) \
+		'!done && $$1 == from { sub(from, into); print "changed:" $$0 > "/dev/stderr"; done = 1 } { print }' \
+		$< > $(EQUIV_FINAL_BROKEN)/netlist.v 2> $(EQUIV_FINAL_BROKEN)/changed.txt
+	cat $(EQUIV_FINAL_BROKEN)/changed.txt
+	grep -q '^changed:' $(EQUIV_FINAL_BROKEN)/changed.txt
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(EQUIV_FINAL_BROKEN)/check/equiv.pass > $(EQUIV_FINAL_BROKEN)/run.log 2>&1
+	grep -o 'Verdict: .*' $(EQUIV_FINAL_BROKEN)/check/eqcheck.log
+	grep -Eq '"exit_code": *1,' $(EQUIV_FINAL_BROKEN)/check/report.json
+	@echo "equiv-final-broken: the changed gate was found, as it must be"
+
+$(EQUIV_FINAL_BROKEN)/check/equiv.pass: $(EQUIV_FINAL_BROKEN)/netlist.v
+	$(call run_equiv,mts_slice,$(SLICE_FILES),,$(EQUIV_FINAL_REMOVED),$(EQUIV_FINAL_CONSTANTS))
