@@ -18,14 +18,32 @@ LEVELS := mts_hub mts_slice mts_top
 
 .PHONY: signoff-bench early-hub early-slice early-top signoff
 signoff-bench:
-	signoff run signoff/mts_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff_bench
+	signoff run signoff/mts_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff_bench
 
 early-hub early-slice early-top: early-%: place-%
 	signoff run signoff/mts_$*.toml --early build/mts_$*/2_place.def -j $(SIGNOFF_JOBS) --out build/early_$*
 
-# the whole sign-off of every level, partitions first
-signoff: synth
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(level) &&) true
+# the routed layout's placement, macros, supplies, wires and slack
+LAYOUT_CHECKS = placement,macros,grid,routing,slack
+.PHONY: layout-hub layout-slice layout-top
+layout-hub layout-slice layout-top: layout-%: final-%
+	signoff run signoff/mts_$*.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_JOBS) --out build/layout_$*
+
+# the whole sign-off: every level to GDS, the sign-off command at every level (partitions first,
+# one at a time, because each takes tens of GB), then the project's own checks; every part runs,
+# and the target fails if any did
+OWN_CHECKS = scan-shift chain-lengths slvt-share idle-power flat-timing loop-slack ir-sum floorplan-figures
+.PHONY: signoff signoff-levels own-checks
+signoff: gds-slice gds-hub gds-top
+	$(MAKE) --no-print-directory -k signoff-levels own-checks
+
+signoff-levels:
+	status=0; for level in mts_slice mts_hub mts_top; do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
+	done; exit $$status
+
+own-checks:
+	CI_LOG_DIR=build/own_checks scripts/ci.sh $(OWN_CHECKS)
 
 # continuous integration: every step runs, and the summary counts them
 CI_STEPS = tools-present signoff-bench \
@@ -33,8 +51,12 @@ CI_STEPS = tools-present signoff-bench \
 	xcheck xcheck-selftest lockstep lockstep-selftest \
 	synth equiv \
 	place-slice place-hub place-top \
-	check-layout-slice check-layout-hub check-layout-top \
-	early-slice early-hub early-top
+	check-layout-slice check-layout-hub check-layout-top check-layout-selftest \
+	early-slice early-hub early-top \
+	final-slice final-hub final-top \
+	layout-slice layout-hub layout-top \
+	equiv-final equiv-final-broken \
+	scan-shift scan-shift-cut chain-lengths chain-lengths-selftest slvt-share slvt-share-selftest
 
 .PHONY: ci ci-tools
 ci-tools: tools-present

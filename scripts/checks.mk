@@ -48,3 +48,16 @@ idle-power-selftest:
 		$(foreach level,$(CHECK_LEVELS),$(CHECKS_DIR)/power_selftest/$(level).txt)
 	grep -q '^FAIL mts_slice mts_tb/dut/u_slice3 lacks a run' $(CHECKS_DIR)/power_selftest/idle_ratio.txt
 	@echo "idle-power-selftest: the check failed on the missing copy, as it must"
+
+# the slice's placed layout with one bank mirrored, so that its pins face the wrong way, must fail
+.PHONY: check-layout-selftest
+check-layout-selftest:
+	rm -rf $(CHECKS_DIR)/layout_selftest && mkdir -p $(CHECKS_DIR)/layout_selftest
+	sed 's/^\(    - u_banks.g_bank\\\[2\\\].u_ram.u_ram fakeregfile_128x64 + FIXED ( [0-9]* [0-9]* )\) N ;/\1 FN ;/' \
+		$(BUILD_DIR)/mts_slice/2_place.def > $(CHECKS_DIR)/layout_selftest/2_place.def
+	! cmp -s $(BUILD_DIR)/mts_slice/2_place.def $(CHECKS_DIR)/layout_selftest/2_place.def
+	! BUILD_DIR=$(BUILD_DIR) LEVEL=mts_slice DEF=$(CHECKS_DIR)/layout_selftest/2_place.def \
+		CHAINS=$(BUILD_DIR)/mts_slice/scan_chains.txt SDC=constraints/mts_slice.sdc \
+		openroad -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS_DIR)/layout_selftest/check.log 2>&1
+	grep -q 'FAIL u_banks.g_bank.*2.*u_ram.u_ram has its pins facing' $(CHECKS_DIR)/layout_selftest/check.log
+	@echo "check-layout-selftest: the check failed on the mirrored bank, as it must"
