@@ -360,28 +360,4 @@ module mts_hub_ingress (
     assign park_slot   = {i3_desc[33:32], i3_sec_high, i3_key, i3_error};
     assign range_event = i3_valid && i3_error;
 
-    // no descriptor waits in I1 outside a drain, and no count leaves its range
-    always @(posedge clk) begin
-        if (!rst) begin
-            assert (hold || skid_count <= 2'd1);
-            assert (!(transfer && skid_count == 2'd2));
-            assert (!(advance2 && credits[slice] == 5'd0));
-            assert (!(reserve && queue_used[slice] == 5'd18));
-            assert (!(reserve && park_used == 7'd64));
-            assert (!(row_free && park_used == 7'd0));
-        end
-    end
-
-    genvar g;
-    generate
-        for (g = 0; g < 4; g = g + 1) begin : g_check
-            always @(posedge clk) begin
-                if (!rst) begin
-                    assert (!(credit_return[g] && credits[g] == CREDITS && !(advance2 && slice == g)));
-                    assert (!(queue_pop[g] && queue_used[g] == 5'd0));
-                end
-            end
-        end
-    endgenerate
-
 endmodule

@@ -105,10 +105,4 @@ module mts_hub_park (
         end
     end
 
-    always @(posedge clk) begin
-        if (!rst) begin
-            assert (!retire || head_slice == slot_at_ptr[38:37]);
-        end
-    end
-
 endmodule

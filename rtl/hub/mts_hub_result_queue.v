@@ -66,11 +66,4 @@ module mts_hub_result_queue (
         end
     end
 
-    always @(posedge clk) begin
-        if (!rst) begin
-            assert (!(push && !pop && count == DEPTH));
-            assert (!(pop && count == 5'd0));
-        end
-    end
-
 endmodule

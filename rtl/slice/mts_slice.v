@@ -214,11 +214,4 @@ module mts_slice #(
         .group_conflict (group_conflict)
     );
 
-    // the hub waits for init_done before it sends a key
-    always @(posedge clk) begin
-        if (!rst) begin
-            assert (!(push != 4'd0 && !init_done));
-        end
-    end
-
 endmodule

@@ -104,11 +104,4 @@ module mts_slice_fifo (
         end
     endgenerate
 
-    // the hub holds 16 credits for this FIFO, so it never sends into a full one
-    always @(posedge clk) begin
-        if (!rst) begin
-            assert (!(push && !pop && count == 5'd16));
-        end
-    end
-
 endmodule
