@@ -24,7 +24,8 @@ First review
      - serious
      - ``pN_desc_ready`` needs three credits and three free result entries for every slice and
        three free parking rows, so an accepted descriptor never waits.
-     - bench ``test=order``; hub unit-bench assertion that no accepted descriptor waits in I1
+     - bench ``test=order`` (every copy accepted outside a drain takes 17 cycles); protocol model
+       of the spine messages
    * - O2
      - The merge saw only FIFO heads, so a younger head of one pipe overtook an older second
        key of another.
