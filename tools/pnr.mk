@@ -32,6 +32,7 @@ VIEW_MODE ?= func
 .PHONY: place-slice place-hub place-top abstract-slice abstract-hub check-layout-slice check-layout-hub check-layout-top pnr-always
 .PHONY: cts-slice cts-hub cts-top groute-slice groute-hub groute-top route-slice route-hub route-top
 .PHONY: final-slice final-hub final-top gds-slice gds-hub gds-top judge-slice judge-hub judge-top
+.PHONY: ir-slice ir-hub ir-top
 place-slice: $(BUILD_DIR)/mts_slice/2_place.png
 place-hub: $(BUILD_DIR)/mts_hub/2_place.png
 place-top: $(BUILD_DIR)/mts_top/2_place.png
@@ -41,6 +42,7 @@ route-slice route-hub route-top: route-%: $(BUILD_DIR)/mts_%/5_route.png
 final-slice final-hub final-top: final-%: $(BUILD_DIR)/mts_%/6_final.png
 gds-slice gds-hub gds-top: gds-%: $(BUILD_DIR)/mts_%/6_final.gds
 abstract-slice: $(BUILD_DIR)/mts_slice/abstract.done
+ir-slice ir-hub ir-top: ir-%: $(BUILD_DIR)/mts_%/6_final_ir.txt
 abstract-hub: $(BUILD_DIR)/mts_hub/abstract.done
 
 # timing of a saved stage in the functional mode, as the sign-off reads it
@@ -134,6 +136,11 @@ $(BUILD_DIR)/$(1)/6_final.gds: $(BUILD_DIR)/$(1)/6_final.def $(BUILD_DIR)/$(1)/k
 		-rd seal_file= -rd out_file=$$@ -rd tech_file=$(BUILD_DIR)/$(1)/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/$(1)/6_final_gds.log 2>&1
 
+# static drop estimate of the final layout; the top takes each partition's estimated power
+$(BUILD_DIR)/$(1)/6_final_ir.txt: $(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/6_final.spef flow/stages/ir.tcl \
+		$(foreach block,$(BLOCKS_$(1)),$(BUILD_DIR)/$(block)/6_final_ir.txt)
+	$$(call stage,$(1),6_final_ir,ir)
+
 # timing views, one session a corner, from the final layout, its extracted parasitics and
 # constraints without the input drivers
 $(BUILD_DIR)/$(1)/abstract.key: pnr-always $(BUILD_DIR)/$(1)/6_final.key flow/stages/abstract.tcl
@@ -142,7 +149,7 @@ $(BUILD_DIR)/$(1)/abstract.key: pnr-always $(BUILD_DIR)/$(1)/6_final.key flow/st
 $(BUILD_DIR)/$(1)/abstract.done: $(BUILD_DIR)/$(1)/abstract.key $(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/6_final.spef
 	$$(foreach corner,$(VIEW_CORNERS),CORNER=$$(corner) MTS_TIMING_VIEWS=1 SIGNOFF_MODE=$(VIEW_MODE) \
 		$$(call stage,$(1),abstract_$$(corner),abstract) &&) true
-	md5sum $(BUILD_DIR)/$(1)/$(1).lef $(BUILD_DIR)/$(1)/$(1)_*.lib > $$@
+	md5sum $(BUILD_DIR)/$(1)/$(1).lef $(BUILD_DIR)/$(1)/$(1)_*.lib $(BUILD_DIR)/$(1)/$(1)_*_latency.txt > $$@
 endef
 
 $(eval $(call level_rules,mts_slice,))
