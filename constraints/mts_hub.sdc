@@ -57,10 +57,12 @@ set_output_delay {*}$core -max 350 $pipe_outputs
 set_output_delay {*}$core -min 0 $pipe_outputs
 
 # spine and time of day, against the top's K1 and time-of-day registers
+# every spine input leaves a register of the top, at least a clock-to-output after the edge
+set spine_input_min 20
 set spine_inputs [get_ports {res_valid* res_data* credit* slice_ready* tod_sec* tod_ns* tod_step}]
 set spine_outputs [get_ports {key_valid* key_data*}]
 set_input_delay {*}$core -max 250 $spine_inputs
-set_input_delay {*}$core -min 0 $spine_inputs
+set_input_delay {*}$core -min $spine_input_min $spine_inputs
 set_output_delay {*}$core -max 250 $spine_outputs
 set_output_delay {*}$core -min 0 $spine_outputs
 
@@ -97,6 +99,7 @@ set crossing_bound 740.7
 
 # resets are asynchronous and go only to the two-flop reset synchronizers
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n ring_rst_n}]
+# no hold check across an asynchronous boundary, where the bound above holds
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 set core_synchronizers [get_cells {*u_config.u_req_sync.stage1* *u_status.u_ack_sync.stage1*}]
@@ -105,14 +108,19 @@ set ring_synchronizers [get_cells {*u_config.u_active_sync.stage1* *u_config.u_a
 # handshake requests, acknowledges and the core-active level enter two-flop synchronizers;
 # the first stages are named because their own domain's reset reaches them too
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to $core_synchronizers
+# no hold check across an asynchronous boundary, where the bound above holds
 set_false_path -hold -from [get_clocks ring_clk] -to $core_synchronizers
+# the same bound in the other direction, for the same reason
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to $ring_synchronizers
+# no hold check across an asynchronous boundary, where the bound above holds
 set_false_path -hold -from [get_clocks clk] -to $ring_synchronizers
 
 # correction writes are refused while a transfer is open, so the ring copies hold still while the core captures them
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells *u_regs.corr_ring*] -to [get_clocks clk]
+# no hold check across an asynchronous boundary, where the bound above holds
 set_false_path -hold -from [get_cells *u_regs.corr_ring*] -to [get_clocks clk]
 
 # the status shadow holds still from the rising request until the acknowledge returns
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells *u_status.shadow*] -to [get_clocks ring_clk]
+# no hold check across an asynchronous boundary, where the bound above holds
 set_false_path -hold -from [get_cells *u_status.shadow*] -to [get_clocks ring_clk]

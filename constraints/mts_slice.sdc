@@ -49,10 +49,12 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # spine, against the top's K2 registers
+# every spine input leaves a register of the top, at least a clock-to-output after the edge
+set spine_input_min 20
 set spine_inputs [get_ports {key_valid* key_data*}]
 set spine_outputs [get_ports {res_valid* res_data* credit* init_done}]
 set_input_delay {*}$core -max 250 $spine_inputs
-set_input_delay {*}$core -min 0 $spine_inputs
+set_input_delay {*}$core -min $spine_input_min $spine_inputs
 set_output_delay {*}$core -max 250 $spine_outputs
 set_output_delay {*}$core -min 0 $spine_outputs
 
@@ -89,10 +91,12 @@ set crossing_bound 740.7
 
 # resets are asynchronous and go only to the two-flop reset synchronizers
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n ring_rst_n}]
+# no hold check across an asynchronous boundary, where the bound above holds
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # slice_id is tied by the top and never changes
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports slice_id*]
+# no hold check across an asynchronous boundary, where the bound above holds
 set_false_path -hold -from [get_ports slice_id*]
 
 set core_synchronizers [get_cells {*u_config.u_req_sync.stage1* *u_events.u_ack_sync.stage1*}]
@@ -101,14 +105,19 @@ set ring_synchronizers [get_cells {*u_config.u_active_sync.stage1* *u_config.u_a
 # handshake requests, acknowledges and the core-active level enter two-flop synchronizers;
 # the first stages are named because their own domain's reset reaches them too
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to $core_synchronizers
+# no hold check across an asynchronous boundary, where the bound above holds
 set_false_path -hold -from [get_clocks ring_clk] -to $core_synchronizers
+# the same bound in the other direction, for the same reason
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to $ring_synchronizers
+# no hold check across an asynchronous boundary, where the bound above holds
 set_false_path -hold -from [get_clocks clk] -to $ring_synchronizers
 
 # CTRL writes are refused while a transfer is open, so CTRL holds still while the core captures it
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells *u_control.ctrl*] -to [get_clocks clk]
+# no hold check across an asynchronous boundary, where the bound above holds
 set_false_path -hold -from [get_cells *u_control.ctrl*] -to [get_clocks clk]
 
 # the event count's shadow holds still from the rising request until the acknowledge returns
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells *u_events.shadow*] -to [get_clocks ring_clk]
+# no hold check across an asynchronous boundary, where the bound above holds
 set_false_path -hold -from [get_cells *u_events.shadow*] -to [get_clocks ring_clk]

@@ -116,4 +116,5 @@ set crossing_bound 740.7
 
 # resets are asynchronous and go only to the two-flop reset synchronizers, the top's and the partitions'
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n ring_rst_n}]
+# no hold check across an asynchronous boundary, where the bound above holds
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -41,8 +41,9 @@ Port budgets
 ------------
 
 Every port delay counts from the mean clock arrival at the level's own registers
-(``at_mean_arrival``), so the budgets hold once the clock tree is built. The minimum delays are
-0 throughout. The top takes the specification's budgets.
+(``at_mean_arrival``), so the budgets hold once the clock tree is built. This needs the top's
+tree to clock each partition's registers with the top's own, which the layout flow does (see
+the floorplan page). The top takes the specification's budgets, with minimum delays of 0.
 
 .. list-table:: Top (``mts_top``)
    :header-rows: 1
@@ -88,6 +89,18 @@ Spine ports (hub and slice)
    wire between the K register and the pin, and the skew between the top's registers and the
    partition's. Each spine port of a partition therefore has 250 ps of input or output delay.
 
+   The minimum input delay of a spine input is 20 ps. The fastest launch is the clock-to-output
+   of an ``SDFHx1`` at FF, 26.8 ps at the smallest slew and load of its table, which the early
+   derate of 0.95 takes to 25.5 ps. The spine's wire and buffers only add to it, and the 5.5 ps
+   left over cover a launching register clocked up to that much ahead of the partition's mean,
+   beyond the hold uncertainty. The minimum output delay of a spine output stays 0, because the
+   capturing register's hold time at FF is below 0 ps over its whole table and the wire adds to
+   the path.
+
+Pipe ports (minimum delays)
+   The pipe inputs keep a minimum input delay of 0 in the hub as at the top, because the top's
+   port buffer, a few ps at FF, is all that lies between them.
+
 Ring ports (hub and slice)
    Between two ring nodes the word passes the first partition's output, the top's wire and the
    second partition's input within one ``ring_clk`` cycle of 8000 ps. With 4400 ps of input and of
@@ -100,6 +113,8 @@ Scan ports (hub and slice)
    500 ps, so the partitions' scan ports take 4500 ps. In the ``func`` mode the scan ports carry no
    data. The top gives them 100 ps, which leaves most of the cycle to a wire across the die, and
    the top's wire is allowed 300 ps of it, so the partitions' scan ports take 400 ps.
+
+Minimum delays not given in the table below are 0.
 
 .. list-table:: Partitions
    :header-rows: 1
@@ -114,11 +129,11 @@ Scan ports (hub and slice)
      - 350
    * - ``mts_hub``
      - ``key_*``, ``res_*``, ``credit``, ``slice_ready``, ``tod_*``
-     - 250
+     - 250 (minimum 20)
      - 250
    * - ``mts_slice``
      - ``key_*``, ``res_*``, ``credit``, ``init_done``
-     - 250
+     - 250 (minimum 20)
      - 250
    * - both
      - ``ring_in``, ``ring_out``

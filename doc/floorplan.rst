@@ -227,7 +227,7 @@ Power grid
      - rails on every row
      - rails on every row
    * - M5
-     - 0.12 um straps, 5.4 um pitch
+     - 0.12 um straps, 5.4 um pitch, and 1.08 um over each macro
      - the same, outside the partitions
    * - M6
      - 0.288 um straps, 5.4 um pitch, the partition's supply pins
@@ -237,16 +237,27 @@ Power grid
      - 0.544 um straps, 10.8 um pitch, joined to the partitions' M6 pins
    * - M8
      - none
-     - 1.6 um straps, 25 um pitch
+     - 1.6 um straps, 10.8 um pitch
    * - M9
      - none
      - 1.6 um straps, 25 um pitch, fed at points of a 50 um grid
 
-The M5 pitch puts at least one strap of each net over every macro, whose M4 rails it joins. The
-M6 to M7 connections use a cut pitch of 0.078 um and the M8 to M9 connections 0.114 um, because
-the default via arrays break the kit's cut spacing there. The south strip is 5.4 um tall so that
-one pair of M6 straps runs along it. The static drop limit of 3% per rail is shared as 2% for the
-top and 1% for each partition, with 1.5 mW for each SRAM macro. No drop has been computed yet.
+Each macro has a grid of its own, which ends at its edge, with M5 straps at 1.08 um that join its
+M4 rails and the partition's M6 straps. At the core's pitch of 5.4 um one or two straps fed each
+macro's 1.5 mW, and the sign-off read a drop of 2.07% at the hub's parking macros. M7 can be no
+wider than 0.544 um, so the M8 straps cross it every 10.8 um. The M6 to M7 connections use a cut
+pitch of 0.078 um and the M8 to M9 connections 0.114 um, because the default via arrays break the
+kit's cut spacing there. The south strip is 5.4 um tall so that one pair of M6 straps runs along
+it.
+
+The static drop limit of 3% per rail is shared as 2% for the top and 1% for each partition, with
+1.5 mW for each SRAM macro. The top is fed at points of a 50 um grid on its M9 straps: every other
+strap of each rail, every 50 um along it from 25 um above the strap's south end (``VDD`` at
+x = 9.496 + 50k um and y = 33.48, 83.48, 133.48 and 183.48 um, ``VSS`` at x = 6.296 + 50k um and
+y = 30.28, 80.28, 130.28 and 180.28 um, k = 0 to 8). ``flow/stages/ir.tcl`` estimates the drop of
+a final layout at TT with an activity of 0.2 on every input; it gives about 1.4% in the slice,
+1.2% in the hub and 4% at the top, worst in the north strip over the time-of-day counter, so the
+grid does not yet meet the shares.
 
 Taps stand every 25 um in every row (the kit's limit is 30 um), and the rows beside macros and
 partitions end 1 um and 1.08 um from them. Every row ends in a tap cell, so the rows of the
@@ -260,6 +271,15 @@ buffers only (``BUFx4``, ``BUFx8`` and ``BUFx12``, ``BUFx12`` at the root), no i
 wires priced as M5. The root clock gates stay where the RTL puts them, one copy each. Skew is
 bounded at 25 ps in a partition and 30 ps at the top.
 
+Two gates take their enable from a port: the skid gates of each pipe's ingress in the hub
+(``u_ingress.u_gate_skid0`` and ``u_gate_skid1``, enabled by ``pN_desc_valid``) and the gate of the
+time-of-day load registers at the top (``u_tod.u_load_gate``, enabled by ``tod_load``). A single
+gate drives about 130 registers through a subtree of its own, so the tree builder clocks it a
+subtree ahead of its registers, some 165 ps in the hub, and that time is lost on the port's
+path to the enable. Before the tree is built each of these gates is therefore copied, one
+``ICGx4`` for every 12 registers, and each copy is placed among its registers. The tree then
+hangs every copy at the depth of the leaf buffers, and the copy drives its registers directly.
+
 The tree builder would put the SRAMs on a tree of their own, clocked far earlier than the
 registers beside them. Their ``rclk`` and ``wclk`` pins are therefore taken off the clock net
 before the tree is built. Afterwards each macro gets a ``BUFx12`` beside its pins, driven from
@@ -268,13 +288,26 @@ clocked with the registers around it. Its two clock pins (25 fF each) load a lea
 heavily to share one: the first trial hung them on leaves directly and left hold misses of
 100 ps at the banks.
 
-At the top the partitions are sinks whose own tree delay comes from their timing views, so the
-tree reaches the hub's and the slices' clock pins earlier than its own registers.
+At the top the partitions are sinks whose own tree delay comes from their timing views. The
+tree builder balances a partition by the earliest sink of its view, while the port budgets of
+both levels count from the mean arrival at the registers. Each partition's clock pin therefore
+gets a chain of ``BUFx4`` delay buffers beside it after the tree is built. The chain is sized so
+that the partition's mean late register latency behind its pin, written with its timing views
+(hub 349.6 ps, slice 244.4 ps at SS), added to the late arrival at the pin gives the mean late
+arrival at the top's own registers. The extracted top tree is about 30 ps quicker than its
+estimate, so the final stage sizes the chains again on the routed tree and the extracted
+parasitics, before its repair and detailed route. A chain is rounded towards the shorter one,
+because a partition clocked late makes the top pad the hold of the pipe inputs, whose minimum
+input delay is 0. A partition that the tree clocks late cannot be mended by a chain and is
+reported by the flow. Flat, the final layouts clock the hub 7.7 ps after the top's registers at
+SS, and the slices between 0.4 ps before and 6.1 ps after them.
 
 After the tree the constraints are read again with the tree built, so that the port budgets count
-from the mean clock arrival, and setup and hold are repaired at SS and FF together, with 5 ps of
-setup margin and, in the partitions, 6 ps of hold margin for the flat timing, which reads a few
-ps worse.
+from the mean clock arrival, and setup and hold are repaired at SS and FF together. The partitions
+repair with 5 ps of setup margin and 6 ps of hold margin for the flat timing, which reads a few
+ps worse. The top repairs with 20 ps of setup margin, because the pipe inputs read up to 18 ps
+worse flat than through the hub's view, and with a hold margin just under 0, which keeps the
+repair from padding ends that meet hold narrowly.
 
 Routing
 -------
@@ -305,10 +338,19 @@ After the floorplan every flop is replaced by the ``SDFH`` scan flop of the same
 with its enable on ``scan_en``. After the first global placement each clock's flops are cut into
 bands of equal count from the south, one chain a band, and each band is walked in an odd number
 of lanes about 6 um high, so that a chain starts near the west edge and ends near the east edge.
-A chain that would end on a synchronizer's first stage ends one flop earlier. ``scan_en`` gets its
-buffer tree from design repair. The chains are written to ``scan_chains.txt`` in each level's
-build folder, in shift order. Every ``SDFH`` flop has only a ``QN`` output, so each stage
-inverts.
+``scan_en`` gets its buffer tree from design repair.
+
+Once the clock tree is built the chains are stitched again by clock leaf, before hold is
+repaired. A hop between flops on different leaves sees the skew between the leaves and the
+derates of their unshared clock paths, and in the hub nearly every hop of the placement's chains
+needed hold buffers (23,872 of 31,606). Each clock's flops are grouped by the net at their clock
+pin, the leaves are taken from the south by their middles, and each chain takes an even share of
+them as a band. Within its band a chain walks the leaves from west to east and the flops of each
+leaf in turn to the nearest one, so a hop crosses leaves only between two leaves and at the
+band's edges. Each chain keeps its clock, its count, its ports and their buffers. A chain that
+would end on a synchronizer's first stage ends one flop earlier. The chains are written to
+``scan_chains.txt`` in each level's build folder, in shift order. Every ``SDFH`` flop has only a
+``QN`` output, so each stage inverts.
 
 .. list-table::
    :header-rows: 1

@@ -35,3 +35,16 @@ L2-06,2026-12-22,mts_top,groute,14.2,0.0,5.6,17,,67649,first global route 24 edg
 L2-06,2026-12-22,mts_top,route,7.3,0.0,6.9,,0,67940,
 L2-06,2026-12-22,mts_top,final,2.2,0.0,6.9,,0,68043,sign-off slack PASS; partitions by their timing views; worst p3_hdr_ready into the hub
 L2-07,2026-12-22,all,check,,,,,,,layout check: three bad inputs fail as meant; good placed DEFs pass
+L3-01,2026-12-22,mts_slice,cts,1.7,0.0,7.4,,,5820,chains stitched again by clock leaf after the tree; spine inputs' minimum input delay 20 ps
+L3-01,2026-12-22,mts_slice,groute,7.8,0.0,9.4,17,,5867,
+L3-01,2026-12-22,mts_slice,route,14.2,0.0,10.4,,0,5867,
+L3-01,2026-12-22,mts_slice,final,22.9,0.0,11.6,,0,5870,sign-off extractor; 1523 hold buffers against 2604; scan shift of 7 chains passed
+L3-01,2026-12-22,mts_hub,cts,12.4,0.0,6.0,,,20032,skid gates copied to the leaves
+L3-01,2026-12-22,mts_hub,groute,30.0,0.0,8.6,3,,20164,
+L3-01,2026-12-22,mts_hub,route,36.2,0.0,8.8,,0,20164,
+L3-01,2026-12-22,mts_hub,final,44.6,0.0,6.2,,0,20185,sign-off extractor; 8243 hold buffers against 31606; 70.97% utilization against 77.39%; scan shift of 40 chains passed
+L3-02,2026-12-22,mts_top,final,3.9,0.0,2.0,,0,,delay chains sized at the tree stage on estimates; flat func SS -14.1 and FF hold -1.4; hub 36 ps late flat
+L3-02,2026-12-22,mts_top,final,0.0,0.0,3.2,,0,,chains sized again on the routed tree; flat PASS in all four sessions (func SS +1.7); 2788 hold buffers after padding of narrow ends
+L3-02,2026-12-22,mts_top,final,7.6,0.0,1.3,10,0,,hold margin just under 0; hub chain rounded up and 20 ps late flat; flat func SS -9.0
+L3-02,2026-12-22,mts_top,final,2.1,0.0,1.9,5,0,67623,chains rounded towards the shorter; flat PASS in all four sessions (func SS +5.8 and FF hold +0.5); 618 hold buffers
+L3-03,2026-12-22,mts_top,final,17.6,0.0,5.3,14,0,67663,M8 straps at 10.8 um; flat PASS in all four sessions (func SS +1.6 and FF hold +5.4); 667 hold buffers; drop estimate VDD 3.9% VSS 4.1%

@@ -117,3 +117,193 @@ proc attach_macro_clocks {detached buffer} {
     }
     connect_supplies
 }
+
+# A gate whose enable comes from a port is copied, one copy for each group of
+# up to size registers, each beside its group and strong enough to drive it,
+# so that the tree hangs every copy at the depth of the leaf buffers. A single
+# gate ahead of a subtree of its own is clocked a subtree earlier than its
+# registers, and that time is lost on the port's path to the enable.
+proc split_leaf_gates {pattern size cell} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} {
+            lappend gates $inst
+        }
+    }
+    if {[llength $gates] == 0} {
+        error "split_leaf_gates: no clock gate matches $pattern"
+    }
+
+    set copies 0
+    foreach gate $gates {
+        set name [$gate getName]
+        set gated [[$gate findITerm GCLK] getNet]
+        set sinks {}
+        foreach iterm [$gated getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend sinks [list $iterm $x $y]
+            }
+        }
+        set groups [expr {([llength $sinks] + $size - 1) / $size}]
+        $gate swapMaster $master
+
+        # groups in strips across the registers' spread, each of even size
+        set sinks [lsort -integer -index 1 $sinks]
+        set total [llength $sinks]
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $sinks [expr {$group * $total / $groups}] [expr {($group + 1) * $total / $groups - 1}]]
+            set x 0
+            set y 0
+            foreach member $members {
+                incr x [lindex $member 1]
+                incr y [lindex $member 2]
+            }
+            set x [expr {$x / [llength $members]}]
+            set y [expr {$y / [llength $members]}]
+            if {$group == 0} {
+                $gate setLocation $x $y
+                continue
+            }
+            set copy [odb::dbInst_create $block $master "${name}_copy$group"]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$gated getName]_copy$group"]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            foreach member $members {
+                set iterm [lindex $member 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            incr copies
+        }
+    }
+    connect_supplies
+    puts "split_leaf_gates: [llength $gates] gates matching $pattern, $copies copies"
+}
+
+# The tree builder balances a partition by the earliest sink of its timing
+# view. Each partition's clock pin then gets a chain of delay buffers beside
+# it, so that the partition's registers, at their own mean latency behind the
+# pin, are clocked with the top's registers, between a quarter of a stage late
+# and three quarters early. A partition that the tree clocks late is reported,
+# since a chain can only delay it.
+proc balance_blocks {blocks delay_buffer {routed 0}} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $delay_buffer]
+    set block_pins [lmap name [dict keys $blocks] {string cat $name /clk}]
+    set top_registers {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {[get_full_name $pin] ni $block_pins} {
+            lappend top_registers $pin
+        }
+    }
+    # a BUFx4 driving its twin at SS, until a chain is measured
+    set stage_delay 18.0
+
+    foreach round {1 2 3} {
+        if {!$routed} {
+            estimate_parasitics -placement
+        }
+        set sum 0.0
+        foreach pin $top_registers {
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        }
+        set mean [expr {$sum / [llength $top_registers]}]
+        set changed 0
+
+        dict for {name latency} $blocks {
+            set iterm [[$block findInst $name] findITerm clk]
+            set pin_time [get_property [get_pins $name/clk] arrival_max_rise]
+            set gap [expr {$mean - $latency - $pin_time}]
+            set chain [block_chain $name]
+            set chain_delay 0.0
+            if {[llength $chain] > 0} {
+                set chain_delay [expr {$pin_time - [get_property [get_pins [[lindex $chain 0] getName]/A] arrival_max_rise]}]
+                set stage_delay [expr {$chain_delay / [llength $chain]}]
+            }
+            # rounded towards the shorter chain: a partition clocked late makes the top pad
+            # the hold of its pipe inputs, whose minimum input delay is 0
+            set stages [expr {max(0, int(floor(($chain_delay + $gap) / $stage_delay + 0.25)))}]
+            puts [format "balance_blocks: round %d, %s registers at %.1f ps, the top's at %.1f ps, %d delay buffers of %.1f ps" \
+                $round $name [expr {$pin_time + $latency}] $mean $stages $stage_delay]
+            if {$stages == [llength $chain]} {
+                continue
+            }
+            set changed 1
+
+            # the chain is built anew between the tree's net and the pin
+            set source [$iterm getNet]
+            if {[llength $chain] > 0} {
+                set source [[[lindex $chain 0] findITerm A] getNet]
+                foreach stage $chain {
+                    set out [[$stage findITerm Y] getNet]
+                    odb::dbInst_destroy $stage
+                    odb::dbNet_destroy $out
+                }
+            }
+            if {[$iterm getNet] ne "NULL"} {
+                $iterm disconnect
+            }
+            if {$routed && [$source getWire] ne "NULL"} {
+                odb::dbWire_destroy [$source getWire]
+            }
+            lassign [$iterm getAvgXY] found x y
+            set net $source
+            for {set stage 0} {$stage < $stages} {incr stage} {
+                set cell [odb::dbInst_create $block $master clkbuf_block_${name}_$stage]
+                [$cell findITerm A] connect $net
+                set net [odb::dbNet_create $block clknet_block_${name}_$stage]
+                $net setSigType CLOCK
+                [$cell findITerm Y] connect $net
+                $cell setLocation $x $y
+                $cell setPlacementStatus PLACED
+            }
+            $iterm connect $net
+        }
+        if {!$changed} {
+            break
+        }
+        connect_supplies
+        detailed_placement
+    }
+
+    if {!$routed} {
+        estimate_parasitics -placement
+    }
+    dict for {name latency} $blocks {
+        set offset [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $latency - $mean}]
+        if {$offset > 30.0} {
+            puts [format "balance_blocks: %s registers clocked %.1f ps after the top's; the tree must reach its pin earlier" $name $offset]
+        }
+    }
+}
+
+proc block_chain {name} {
+    set block [ord::get_db_block]
+    set chain {}
+    for {set stage 0} {[set inst [$block findInst clkbuf_block_${name}_$stage]] ne "NULL"} {incr stage} {
+        lappend chain $inst
+    }
+    return $chain
+}
+
+# partition instance and the mean register latency that its views were written with, at SS
+proc block_latencies {views} {
+    set latencies {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master in $views} {
+            set file [open $::env(BUILD_DIR)/$master/${master}_ss_latency.txt]
+            dict set latencies [$inst getName] [lindex [read $file] 1]
+            close $file
+        }
+    }
+    return $latencies
+}

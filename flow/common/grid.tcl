@@ -5,7 +5,7 @@ proc connect_supplies {} {
 }
 
 # partitions end their grid on M6, whose straps become the pins that the top joins
-proc partition_grid {macro_halo} {
+proc partition_grid {} {
     connect_supplies
     set_voltage_domain -name CORE -power VDD -ground VSS
 
@@ -18,9 +18,14 @@ proc partition_grid {macro_halo} {
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
 
-    # the fakeregfiles bring their supplies up on M4 rails, crossed here by the M5 straps
-    define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
+    # The fakeregfiles bring their supplies up on M4 rails. Over them the M5 straps
+    # stand five times as dense, because at the core's pitch one or two straps fed
+    # each macro's 1.5 mW and the drop at the macros took the partition over its share.
+    # The macro's grid ends at its edge, so that the rows beside it keep their vias.
+    define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo 0
+    add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
     add_pdn_connect -grid macros -layers {M4 M5}
+    add_pdn_connect -grid macros -layers {M5 M6}
 
     pdngen
 }

@@ -168,3 +168,196 @@ proc scan_output_net {inst} {
     }
     return $net
 }
+
+proc leaf_middle {members axis} {
+    set sum 0.0
+    foreach member $members {
+        set sum [expr {$sum + [lindex $member $axis]}]
+    }
+    return [expr {$sum / [llength $members]}]
+}
+
+# After the tree, the chains are stitched again by clock leaf: the flops of a
+# leaf follow one another, so that a hop crosses leaves only at the ends of a
+# leaf and needs no hold padding against the skew between leaves. Each chain
+# keeps its clock, its ports and its length, and its port buffers stay.
+proc scan_restitch {file last_excluded} {
+    set block [ord::get_db_block]
+
+    # the chains as stitched at placement
+    set chains {}
+    set read [open $file]
+    foreach line [split [read $read] \n] {
+        if {[regexp {^chain (\d+) (\S+) (\d+)} $line -> index clock]} {
+            dict set chains $index clock $clock
+            dict set chains $index flops {}
+        } elseif {[string trim $line] ne ""} {
+            set inst [$block findInst [string trim $line]]
+            if {$inst eq "NULL"} {
+                error "scan_restitch: [string trim $line] is not in the layout"
+            }
+            dict with chains $index {
+                lappend flops $inst
+            }
+        }
+    }
+    close $read
+
+    # the net behind each scan_in buffer, and the pin that feeds each scan_out
+    set heads {}
+    set tails {}
+    dict for {index chain} $chains {
+        set first [lindex [dict get $chain flops] 0]
+        dict set heads $index [[$first findITerm SI] getNet]
+
+        # The port's own buffer is fed from the new last flop. Repair keeps
+        # the logic of every net it buffers, so the port carries the last
+        # flop's QN whatever buffers and inverter pairs stand between them.
+        set tail [$block findBTerm "scan_out\[$index\]"]
+        foreach iterm [[$tail getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set tail [[$iterm getInst] findITerm A]
+            }
+        }
+        dict set tails $index $tail
+    }
+
+    set report [open $file w]
+    foreach clock [lsort -unique [lmap {index chain} $chains {dict get $chain clock}]] {
+        set indexes {}
+        dict for {index chain} $chains {
+            if {[dict get $chain clock] eq $clock} {
+                lappend indexes $index
+            }
+        }
+
+        # flops by leaf net, the leaves from the south by their middles
+        set leaves {}
+        foreach index $indexes {
+            foreach inst [dict get $chains $index flops] {
+                dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst {*}[$inst getLocation]]
+            }
+        }
+        set by_height {}
+        dict for {leaf members} $leaves {
+            lappend by_height [list $leaf [leaf_middle $members 2]]
+        }
+        set order {}
+        foreach entry [lsort -real -index 1 $by_height] {
+            lappend order {*}[lmap member [dict get $leaves [lindex $entry 0]] {list {*}$member [lindex $entry 0]}]
+        }
+
+        # Each chain takes an even share of them, a band from the south, and
+        # walks its leaves from west to east, so that it starts by its input
+        # port and ends by its output port. A leaf cut between two bands costs
+        # one more hop.
+        set total [llength $order]
+        set count [llength $indexes]
+        set hops 0
+        for {set part 0} {$part < $count} {incr part} {
+            set index [lindex $indexes $part]
+            set band {}
+            foreach member [lrange $order [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]] {
+                dict lappend band [lindex $member 3] $member
+            }
+            set by_x {}
+            dict for {leaf members} $band {
+                lappend by_x [list $leaf [leaf_middle $members 1]]
+            }
+            set chain {}
+            set x 0
+            set y 0
+            foreach entry [lsort -real -index 1 $by_x] {
+                set members [dict get $band [lindex $entry 0]]
+                while {[llength $members] > 0} {
+                    set best 0
+                    set best_distance -1
+                    set i 0
+                    foreach member $members {
+                        set distance [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}]
+                        if {$best_distance < 0 || $distance < $best_distance} {
+                            set best $i
+                            set best_distance $distance
+                        }
+                        incr i
+                    }
+                    lassign [lindex $members $best] inst x y
+                    lappend chain $inst
+                    set members [lreplace $members $best $best]
+                }
+            }
+
+            # a chain must not end on the first stage of a synchronizer
+            set last [expr {[llength $chain] - 1}]
+            while {$last > 0 && [string match $last_excluded [[lindex $chain $last] getName]]} {
+                incr last -1
+            }
+            set chain [list {*}[lreplace $chain $last $last] [lindex $chain $last]]
+
+            set net [dict get $heads $index]
+            foreach inst $chain {
+                set si [$inst findITerm SI]
+                $si disconnect
+                $si connect $net
+                set net [scan_output_net $inst]
+            }
+            set tail [dict get $tails $index]
+            $tail disconnect
+            $tail connect $net
+
+            set leaf ""
+            foreach inst $chain {
+                set clock_net [[$inst findITerm CLK] getNet]
+                if {$leaf ne "" && $clock_net ne $leaf} {
+                    incr hops
+                }
+                set leaf $clock_net
+            }
+            puts $report "chain $index $clock [llength $chain] scan_in\[$index\] scan_out\[$index\]"
+            foreach inst $chain {
+                puts $report "  [$inst getName]"
+            }
+        }
+        puts "scan_restitch: $total flops on $clock in $count chains, $hops hops between leaves"
+    }
+    close $report
+
+    # buffers and inverters that served only the old hops, and scan nets left without loads
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        set candidates {}
+        foreach inst [$block getInsts] {
+            if {[string match BUF* [[$inst getMaster] getName]] || [string match INV* [[$inst getMaster] getName]]} {
+                lappend candidates $inst
+            }
+        }
+        foreach inst $candidates {
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]] > 0)} {
+                continue
+            }
+            if {[$inst getPlacementStatus] eq "FIRM"} {
+                continue
+            }
+            odb::dbInst_destroy $inst
+            if {$out ne "NULL"} {
+                odb::dbNet_destroy $out
+            }
+            incr removed
+            set again 1
+        }
+    }
+    set unloaded {}
+    foreach net [$block getNets] {
+        if {[string match *_scan [$net getName]] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            lappend unloaded $net
+        }
+    }
+    foreach net $unloaded {
+        [lindex [$net getITerms] 0] disconnect
+        odb::dbNet_destroy $net
+    }
+    puts "scan_restitch: $removed buffers of the old hops removed"
+}

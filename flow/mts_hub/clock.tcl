@@ -2,6 +2,10 @@ set_wire_rc -clock -layer M5
 
 set parking [detach_macro_clocks $macro_masters {rclk wclk}]
 
+# the skid entries take their enable from the pipe's valid port
+split_leaf_gates {*u_ingress.u_gate_skid*} 12 ICGx4_ASAP7_75t_L
+detailed_placement
+
 # root gates stay where the RTL put them, one copy each
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}[tree_options $clock_skew]
 attach_macro_clocks $parking $clock_root_buffer

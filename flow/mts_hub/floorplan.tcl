@@ -42,7 +42,7 @@ if {$found != 8} {
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-partition_grid [list $macro_halo $macro_halo $macro_halo $macro_halo]
+partition_grid
 
 # pipe ports on the south edge, under their sections in pipe order
 for {set pipe 0} {$pipe < 4} {incr pipe} {

@@ -47,7 +47,7 @@ foreach name $banks {
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-partition_grid [list $macro_halo $macro_halo $macro_halo $macro_halo]
+partition_grid
 
 # spine pins on the south edge, one group a pipe in pipe order from the west,
 # between the ring and scan inputs at the west end and their outputs at the

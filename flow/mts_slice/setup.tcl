@@ -35,6 +35,10 @@ set hold_margin 6
 # the detailed route closed clean there with less of it held back.
 set route_adjustment {M2-M6 0.25 M6 0.10}
 
+# static drop estimate: activity of the inputs, and where the grid is fed
+set ir_activity 0.2
+set ir_feed ports
+
 # layout checks
 set top_routing_layer M6
 set macro_facing channels

@@ -61,8 +61,10 @@ foreach slice $slices {
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $block_halo -halo_width_y $block_halo
 
-# the top's grid joins the partitions' M6 pins from M7, and M8 and M9 carry
-# power alone, fed at points of a 50 um grid on M9
+# The top's grid joins the partitions' M6 pins from M7, and M8 and M9 carry
+# power alone, fed at points of a 50 um grid on M9. M7 can be no wider than
+# 0.544 um, so the M8 straps cross it every 10.8 um, which keeps the current's
+# way along M7 short.
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
@@ -71,7 +73,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

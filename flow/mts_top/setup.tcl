@@ -29,11 +29,19 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_skew 30
 
 # repair, in ps
-set setup_margin 5
-set hold_margin 0
+# Paths into and out of the partitions read up to 20 ps worse flat than through
+# the partitions' timing views, so the top repairs setup with that much in hand.
+set setup_margin 20
+# Just under 0, which ends the repair's padding of ends that meet hold narrowly: on the
+# routed top it took 1,867 buffers and the setup slack of the pipe inputs with them.
+set hold_margin -0.01
 
 # routing
 set route_adjustment {M2-M7 0.25}
+
+# static drop estimate: activity of the inputs, and where the grid is fed
+set ir_activity 0.2
+set ir_feed M9
 
 # layout checks
 set die_aspect {1.9 2.1}

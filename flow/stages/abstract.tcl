@@ -14,3 +14,15 @@ write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }
+
+# The registers' mean late clock latency behind the clock pin, by which the top
+# hangs the pin on its tree; the top compares it with the late arrival at its own
+# registers, so both carry the late derate.
+set sum 0.0
+set pins [all_registers -clock clk -clock_pins]
+foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+}
+set file [open $out/${design}_${corner}_latency.txt w]
+puts $file [format "clk %.1f" [expr {$sum / [llength $pins]}]]
+close $file

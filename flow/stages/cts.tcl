@@ -2,6 +2,7 @@ source flow/common/platform.tcl
 source $::env(PNR_HOOKS)
 source flow/common/grid.tcl
 source flow/common/clock.tcl
+source flow/common/scan.tcl
 source flow/common/report.tcl
 source flow/$::env(DESIGN)/setup.tcl
 set out $::env(BUILD_DIR)/$design
@@ -16,6 +17,10 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 source flow/$design/clock.tcl
+
+# chains by clock leaf, now that the leaves stand
+file copy -force $out/2_place_chains.txt $out/scan_chains.txt
+scan_restitch $out/scan_chains.txt $scan_last_excluded
 
 # port budgets now count from the built tree
 set ::clock_tree_built 1

@@ -4,6 +4,8 @@
 source flow/common/platform.tcl
 source $::env(PNR_HOOKS)
 source flow/common/report.tcl
+source flow/common/grid.tcl
+source flow/common/clock.tcl
 source flow/$::env(DESIGN)/setup.tcl
 set out $::env(BUILD_DIR)/$design
 set rules $platform_dir/rcx_patterns.rules
@@ -24,6 +26,13 @@ foreach corner {ss ff} {
 report_stage 6_final_before 1 {ss ff}
 
 global_route -start_incremental
+
+# the partitions' delay chains once more, on the routed tree, whose extracted wires are
+# quicker than the estimates that the chains were first sized on
+if {[llength $block_views] > 0} {
+    balance_blocks [block_latencies $block_views] BUFx4_ASAP7_75t_L 1
+}
+
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

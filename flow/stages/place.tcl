@@ -16,8 +16,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -timing_driven -density $place_density
 
-# chains follow the first placement, so their wires stay short
-scan_stitch $scan_chains $scan_first $scan_limit $scan_last_excluded $out/scan_chains.txt
+# chains follow the first placement, so their wires stay short; the tree
+# stage stitches them again by clock leaf
+scan_stitch $scan_chains $scan_first $scan_limit $scan_last_excluded $out/2_place_chains.txt
+file copy -force $out/2_place_chains.txt $out/scan_chains.txt
 
 # every switching port gets a buffer of its own, which keeps inner loads off
 # the port nets that the timing views describe

@@ -1,0 +1,107 @@
+# Static drop of each supply at TT, on the final layout, as an estimate beside the
+# sign-off's: activity is a flat rate on the inputs, not the workload's.
+source flow/common/platform.tcl
+source flow/$::env(DESIGN)/setup.tcl
+set out $::env(BUILD_DIR)/$design
+set ::env(SIGNOFF_MODE) func
+
+read_libraries tt
+read_db $out/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+read_spef $out/6_final.spef
+
+# The drop is solved with the kit's sheet resistances (ohms a square) and cut
+# resistances (ohms a cut), which the sign-off takes too; the platform gives
+# M8 and M9 none, and its wire values are for timing.
+foreach {layer ohms} {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8
+        M5 0.463 V5 11.8 M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
+set_power_activity -input -activity $ir_activity -duty 0.5
+set results [open $out/6_final_ir.txt w]
+set block [ord::get_db_block]
+
+# each SRAM macro takes the specification's 1.5 mW, each partition its own estimate
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $macro_masters} {
+        set_pdnsim_inst_power -inst [$inst getName] -power 1.5e-3
+    } elseif {$master in $block_views} {
+        set file [open $::env(BUILD_DIR)/$master/6_final_ir.txt]
+        regexp {power_mw (\S+)} [read $file] -> partition_mw
+        close $file
+        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$partition_mw * 1e-3}]
+    }
+}
+
+# the cells' own power; the macros' comes from the settings above
+with_output_to_variable text {report_power}
+set power_mw 0.0
+foreach group {Sequential Combinational Clock} {
+    if {![regexp "\n$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)" $text -> watts]} {
+        error "report_power gave no $group line"
+    }
+    set power_mw [expr {$power_mw + $watts * 1e3}]
+}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $macro_masters} {
+        set power_mw [expr {$power_mw + 1.5}]
+    } elseif {$master in $block_views} {
+        set power_mw [expr {$power_mw + $partition_mw}]
+    }
+}
+puts $results [format "power_mw %.3f" $power_mw]
+
+# the libraries' TT corner is at 0.7 V
+set supply 0.7
+
+# A partition is fed at its M6 pins by the top. The top is fed at points of a
+# 50 um grid on its M9 straps: every other strap of each rail, every 50 um along it.
+foreach net {VDD VSS} {
+    if {$ir_feed eq "M9"} {
+        set sources [open $out/6_final_${net}_sources.txt w]
+        set points {}
+        set straps {}
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                    lappend straps [list [$box xCenter] [$box yMin] [$box yMax]]
+                }
+            }
+        }
+        set straps [lsort -integer -index 0 -unique $straps]
+        set index 0
+        foreach strap $straps {
+            lassign $strap x ylo yhi
+            if {$index % 2 == 0} {
+                for {set y [expr {$ylo + [ord::microns_to_dbu 25.0]}]} {$y < $yhi} {incr y [ord::microns_to_dbu 50.0]} {
+                    set xum [ord::dbu_to_microns $x]
+                    set yum [ord::dbu_to_microns $y]
+                    puts $sources [format "%.3f, %.3f, 1.6, %.3f" $xum $yum [expr {$net eq "VDD" ? $supply : 0.0}]]
+                    lappend points [format {["M9", %.3f, %.3f]} $xum $yum]
+                }
+            }
+            incr index
+        }
+        close $sources
+        puts $results "sources.$net = \[[join $points {, }]\]"
+        set options [list -vsrc $out/6_final_${net}_sources.txt]
+    } else {
+        set options -fed_at_ports
+    }
+    with_output_to_variable text {analyze_power_grid -net $net {*}$options -voltage_file $out/6_final_${net}_voltage.csv}
+    puts $text
+    if {![regexp {Worstcase IR drop:\s*(\S+)} $text -> drop]} {
+        error "no drop reported for $net"
+    }
+    puts $results [format "drop_%s_mv %.2f" $net [expr {$drop * 1e3}]]
+    puts $results [format "drop_%s_pct %.3f" $net [expr {100.0 * $drop / $supply}]]
+}
+close $results
+puts [read [set file [open $out/6_final_ir.txt]]]
+close $file
