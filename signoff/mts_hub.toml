@@ -14,7 +14,7 @@ output_ns = [0.0, 0.350]
 
 [[timing.port]]
 name = ["key_*", "res_*", "credit*", "slice_ready*", "tod_*"]   # spine and time of day, against the top's registers
-input_ns = [0.0, 0.250]
+input_ns = [0.020, 0.250]                      # the top's registers launch at least a clock-to-output late
 output_ns = [0.0, 0.250]
 
 [[timing.port]]

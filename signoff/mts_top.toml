@@ -96,3 +96,6 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+# feed points on the M9 straps, one for each rail in every 50 um, standing for the chip grid's bumps
+sources.VDD = [["M9", 9.496, 33.480], ["M9", 9.496, 83.480], ["M9", 9.496, 133.480], ["M9", 9.496, 183.480], ["M9", 59.496, 33.480], ["M9", 59.496, 83.480], ["M9", 59.496, 133.480], ["M9", 59.496, 183.480], ["M9", 109.496, 33.480], ["M9", 109.496, 83.480], ["M9", 109.496, 133.480], ["M9", 109.496, 183.480], ["M9", 159.496, 33.480], ["M9", 159.496, 83.480], ["M9", 159.496, 133.480], ["M9", 159.496, 183.480], ["M9", 209.496, 33.480], ["M9", 209.496, 83.480], ["M9", 209.496, 133.480], ["M9", 209.496, 183.480], ["M9", 259.496, 33.480], ["M9", 259.496, 83.480], ["M9", 259.496, 133.480], ["M9", 259.496, 183.480], ["M9", 309.496, 33.480], ["M9", 309.496, 83.480], ["M9", 309.496, 133.480], ["M9", 309.496, 183.480], ["M9", 359.496, 33.480], ["M9", 359.496, 83.480], ["M9", 359.496, 133.480], ["M9", 359.496, 183.480], ["M9", 409.496, 33.480], ["M9", 409.496, 83.480], ["M9", 409.496, 133.480], ["M9", 409.496, 183.480]]
+sources.VSS = [["M9", 6.296, 30.280], ["M9", 6.296, 80.280], ["M9", 6.296, 130.280], ["M9", 6.296, 180.280], ["M9", 56.296, 30.280], ["M9", 56.296, 80.280], ["M9", 56.296, 130.280], ["M9", 56.296, 180.280], ["M9", 106.296, 30.280], ["M9", 106.296, 80.280], ["M9", 106.296, 130.280], ["M9", 106.296, 180.280], ["M9", 156.296, 30.280], ["M9", 156.296, 80.280], ["M9", 156.296, 130.280], ["M9", 156.296, 180.280], ["M9", 206.296, 30.280], ["M9", 206.296, 80.280], ["M9", 206.296, 130.280], ["M9", 206.296, 180.280], ["M9", 256.296, 30.280], ["M9", 256.296, 80.280], ["M9", 256.296, 130.280], ["M9", 256.296, 180.280], ["M9", 306.296, 30.280], ["M9", 306.296, 80.280], ["M9", 306.296, 130.280], ["M9", 306.296, 180.280], ["M9", 356.296, 30.280], ["M9", 356.296, 80.280], ["M9", 356.296, 130.280], ["M9", 356.296, 180.280], ["M9", 406.296, 30.280], ["M9", 406.296, 80.280], ["M9", 406.296, 130.280], ["M9", 406.296, 180.280]]
