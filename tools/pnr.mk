@@ -82,7 +82,9 @@ $(BUILD_DIR)/$(1)/2_place.key: pnr-always $(BUILD_DIR)/$(1)/1_floorplan.key $(PN
 $(BUILD_DIR)/$(1)/2_place.odb: $(BUILD_DIR)/$(1)/2_place.key $(BUILD_DIR)/$(1)/1_floorplan.odb
 	$$(call stage,$(1),2_place,place)
 
+# each stage writes its DEF with its database; the empty recipes make make look at the DEF again
 $(BUILD_DIR)/$(1)/2_place.def: $(BUILD_DIR)/$(1)/2_place.odb
+	@true
 
 $(BUILD_DIR)/$(1)/3_cts.key: pnr-always $(BUILD_DIR)/$(1)/2_place.key $(PNR_COMMON) flow/stages/cts.tcl flow/$(1)/clock.tcl
 	$$(call content_key)
@@ -91,6 +93,7 @@ $(BUILD_DIR)/$(1)/3_cts.odb: $(BUILD_DIR)/$(1)/3_cts.key $(BUILD_DIR)/$(1)/2_pla
 	$$(call stage,$(1),3_cts,cts)
 
 $(BUILD_DIR)/$(1)/3_cts.def: $(BUILD_DIR)/$(1)/3_cts.odb
+	@true
 
 $(BUILD_DIR)/$(1)/4_grt.key: pnr-always $(BUILD_DIR)/$(1)/3_cts.key $(PNR_COMMON) flow/stages/groute.tcl
 	$$(call content_key)
@@ -105,6 +108,7 @@ $(BUILD_DIR)/$(1)/5_route.odb: $(BUILD_DIR)/$(1)/5_route.key $(BUILD_DIR)/$(1)/4
 	$$(call stage,$(1),5_route,route)
 
 $(BUILD_DIR)/$(1)/5_route.def: $(BUILD_DIR)/$(1)/5_route.odb
+	@true
 
 $(BUILD_DIR)/$(1)/6_final.key: pnr-always $(BUILD_DIR)/$(1)/5_route.key $(PNR_COMMON) flow/stages/final.tcl
 	$$(call content_key)
@@ -113,6 +117,7 @@ $(BUILD_DIR)/$(1)/6_final.odb: $(BUILD_DIR)/$(1)/6_final.key $(BUILD_DIR)/$(1)/5
 	$$(call stage,$(1),6_final,final)
 
 $(BUILD_DIR)/$(1)/6_final.def: $(BUILD_DIR)/$(1)/6_final.odb
+	@true
 
 # parasitics by the extractor that the sign-off uses
 $(BUILD_DIR)/$(1)/%.spef: $(BUILD_DIR)/$(1)/%.odb flow/stages/extract.tcl
