@@ -79,12 +79,6 @@ modes = ["func"]
 reason = "asynchronous resets, each into the two-flop reset synchronizer of its own domain at every level"
 
 
-# reserved header bits and each pipe's own number are constants of the interface
-[[allow]]
-what = "constant_output"
-names = ["p*_hdr_data"]
-reason = "bits 31:30 and 255:159 of every header are reserved zeros and bits 157:156 hold the pipe's own number, so the hub drives them from ties"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
