@@ -73,10 +73,17 @@ sdc = ["constraints/mts_top.sdc"]
 
 # resets, into their synchronizers; the shift mode only shifts the chains and is not searched
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_hub.rst_n", "u_hub.ring_rst_n", "u_slice*.rst_n", "u_slice*.ring_rst_n"]
+modes = ["func"]
+reason = "each partition synchronizes the raw resets into its own domains, which its own sign-off checks"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, each into the two-flop reset synchronizer of its own domain at every level"
+reason = "asynchronous resets, each into the two-flop reset synchronizer of its own domain"
 
 
 [[inserted]]
