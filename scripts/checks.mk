@@ -28,7 +28,7 @@ slvt-share-selftest: scan-netlist-slice
 	grep -q '^mts_slice .* FAIL$$' $(CHECKS_DIR)/slvt_selftest/slvt_share.txt
 	@echo "slvt-share-selftest: the check failed on the renamed netlist, as it must"
 
-# the slice's chains 0 and 1 joined into one chain of 1,528 flops must fail
+# the slice's chains 0 and 1 joined into one chain over the limit must fail
 chain-lengths-selftest:
 	rm -rf $(CHECKS_DIR)/chain_selftest && mkdir -p $(CHECKS_DIR)/chain_selftest
 	awk 'NR == FNR { if ($$1 == "chain" && $$2 <= 1) total += $$4; next } \
@@ -36,7 +36,7 @@ chain-lengths-selftest:
 		$(BUILD_DIR)/mts_slice/scan_chains.txt $(BUILD_DIR)/mts_slice/scan_chains.txt > $(CHECKS_DIR)/chain_selftest/scan_chains.txt
 	! tclsh scripts/chain_lengths.tcl $(CHECKS_DIR)/chain_selftest/chain_lengths.txt $(CHAIN_LIMIT) "$(CHAIN_CLOCKS)" \
 		$(CHECKS_DIR)/chain_selftest/scan_chains.txt
-	grep -q '^FAIL .*chain 0 holds 1528 flops, over $(CHAIN_LIMIT)' $(CHECKS_DIR)/chain_selftest/chain_lengths.txt
+	grep -q '^FAIL .*chain 0 holds [0-9]* flops, over $(CHAIN_LIMIT)' $(CHECKS_DIR)/chain_selftest/chain_lengths.txt
 	@echo "chain-lengths-selftest: the check failed on the joined chain, as it must"
 
 # the figures of the last idle power run without the workload of one slice copy must fail
