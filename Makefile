@@ -55,7 +55,7 @@ CI_STEPS = tools-present signoff-bench \
 	early-slice early-hub early-top \
 	final-slice final-hub final-top \
 	layout-slice layout-hub layout-top \
-	equiv-final equiv-final-broken \
+	equiv-final-slice equiv-final-hub equiv-final-top equiv-final-broken \
 	scan-shift scan-shift-cut chain-lengths chain-lengths-selftest slvt-share slvt-share-selftest
 
 .PHONY: ci ci-tools
