@@ -312,3 +312,34 @@ Their counterexamples are scenarios of the block bench: the drain resume with an
 second load (``test=order``), a session left out for one to five cycles between its groups, so
 that its base comes from each forwarding distance and from the bank (``test=sessions``), and a
 second key that holds back another pipe's head (``test=sessions``).
+
+RTL freeze
+----------
+
+The RTL is frozen from the revision that first took every level through the whole sign-off.
+Later changes need a reason from a report, a review or a failing test, and must keep every
+output equal, in every cycle of every bench run, to the first RTL release (``make lockstep``),
+unless the reason is a change of behaviour that the specification then states. The outlines
+fixed with it are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - ``mts_slice``
+     - 94.77
+     - 94.77
+     - 8,981
+   * - ``mts_hub``
+     - 413.64
+     - 71.28
+     - 29,484
+   * - ``mts_top``
+     - 416.232
+     - 209.52
+     - 87,209
+
+The top is a 1.99:1 rectangle. The floorplan page derives the outlines.

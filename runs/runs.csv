@@ -48,3 +48,6 @@ L3-02,2026-12-22,mts_top,final,0.0,0.0,3.2,,0,,chains sized again on the routed 
 L3-02,2026-12-22,mts_top,final,7.6,0.0,1.3,10,0,,hold margin just under 0; hub chain rounded up and 20 ps late flat; flat func SS -9.0
 L3-02,2026-12-22,mts_top,final,2.1,0.0,1.9,5,0,67623,chains rounded towards the shorter; flat PASS in all four sessions (func SS +5.8 and FF hold +0.5); 618 hold buffers
 L3-03,2026-12-22,mts_top,final,17.6,0.0,5.3,14,0,67663,M8 straps at 10.8 um; flat PASS in all four sessions (func SS +1.6 and FF hold +5.4); 667 hold buffers; drop estimate VDD 3.9% VSS 4.1%
+S1,2026-12-22,mts_slice,signoff,27.6,0.0,11.7,,0,8981,SIGNOFF PASS; drop 1.10%; 29 minutes
+S1,2026-12-22,mts_hub,signoff,46.6,0.0,10.8,,0,29484,SIGNOFF PASS; drop 1.02%; 62 minutes and 23 GB
+S1,2026-12-22,mts_top,signoff,9.8,0.0,5.4,,0,87209,SIGNOFF FAIL on ir alone: drop 13.8% VDD 12.5% VSS at the hub; flat FF hold -14.7
