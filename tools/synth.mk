@@ -12,8 +12,10 @@ TOP_RTL := $(sort $(wildcard rtl/top/*.v))
 # the top sees the partitions as black boxes, so only their port lists are read
 PARTITION_TOPS := rtl/hub/mts_hub.v rtl/slice/mts_slice.v
 
-# timing views of the hardened partitions, once the layout has written them
-PARTITION_LIBS ?= $(wildcard $(BUILD_DIR)/mts_hub/mts_hub_ss.lib $(BUILD_DIR)/mts_slice/mts_slice_ss.lib)
+# timing views of the hardened partitions: the top is synthesized only once the partitions'
+# layouts have written them, so that a clean build and a later one give the same netlist
+PARTITION_VIEWS := $(BUILD_DIR)/mts_hub/abstract.done $(BUILD_DIR)/mts_slice/abstract.done
+PARTITION_LIBS := $(BUILD_DIR)/mts_hub/mts_hub_ss.lib $(BUILD_DIR)/mts_slice/mts_slice_ss.lib
 
 .PHONY: synth synth-hub synth-slice synth-top synth-slice-lanes2 FORCE
 FORCE:
@@ -66,7 +68,7 @@ $(BUILD_DIR)/mts_slice/synth_lanes2/inputs.sha256: FORCE
 $(BUILD_DIR)/mts_slice/synth_lanes2/mts_slice.v: $(BUILD_DIR)/mts_slice/synth_lanes2/inputs.sha256
 	$(call run_synth,mts_slice,$(SLICE_FILES),constraints/mts_slice.sdc,LANES=2,,)
 
-$(BUILD_DIR)/mts_top/synth/inputs.sha256: FORCE
+$(BUILD_DIR)/mts_top/synth/inputs.sha256: FORCE $(PARTITION_VIEWS)
 	$(call synth_inputs,$(TOP_FILES) constraints/mts_top.sdc $(PARTITION_LIBS),top)
 
 $(BUILD_DIR)/mts_top/synth/mts_top.v: $(BUILD_DIR)/mts_top/synth/inputs.sha256
