@@ -37,7 +37,7 @@ column names another run.
 | Static IR drop per rail | <= 3% summed over the levels (2% top, 1% a partition) | slice 1.10%, hub 1.02%, top **13.8%** (VDD) | sign-off `ir` |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off `mutants` (bench run of commit bfee330) |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | sign-off `coverage` |
-| Equivalence, final netlist to RTL | proved | slice and top proved; the hub's left undecided (the sign-off's `equiv` and `rtl` pass on it) | `make equiv-final-LEVEL` |
+| Equivalence, final netlist to RTL | proved | slice proved; the hub's and the top's left undecided, their clock gates being copied to the leaves (the sign-off's `equiv` and `rtl` pass on both) | `make equiv-final-LEVEL` |
 | DRC, LVS | no class of error beyond a stock block's | clean on the slice and the hub; clean on the top | sign-off `drc`, `lvs` |
 
 ## Sizes
@@ -120,7 +120,7 @@ Each stands in `signoff/pending` with its figure.
   by 1.5 ps into the top's ring node; each level alone passes.
 - Idle power is 16.9% of the workload's against 15%: the SRAM clocks, the time-of-day counter and
   the top's clock delay chains run in idle.
-- The hub's final netlist is left undecided by the equivalence tool; the sign-off's own
+- The hub's and the top's final netlists are left undecided by the equivalence tool; the sign-off's own
   comparisons pass on it.
 - The plan's cell estimates are off, as the sizes above state, and the functional ECO is not
   started.
