@@ -5,8 +5,8 @@ The top's worst paths were the pipe inputs into the hub. Every port budget count
 clock arrival at the level's own registers, but the top's tree builder balances a partition by
 the earliest sink of its timing view, and the ingress skid gates in the hub, whose enables come
 from ``pN_desc_valid``, were clocked a whole subtree ahead of their registers. Flat timing (the
-three levels' netlists and parasitics linked, laypnr, the flow's final layouts and the sign-off's
-extractor) showed where the registers of each level were clocked:
+three levels' netlists and parasitics linked in the layout tool, on the flow's final layouts and
+the sign-off's extractor) showed where the registers of each level were clocked:
 
 .. list-table:: Mean late clock arrival at the registers of ``clk``, flat, SS (ps)
    :header-rows: 1
@@ -99,5 +99,5 @@ The final top also has the denser M8 straps of L3-03.
 Before this round flat FF hold missed at the top's time-of-day load registers (``tod_ns``, minimum
 input delay 0), which were clocked 50 ps after the hub's registers. The flat figures of the
 previous round's report (func SS -15.3 ps into the skid gate) were taken on older layouts and
-sta; these were taken with laypnr on the layouts named in the table. The sign-off's ``clocks``
+sta; these were taken with the layout tool on the layouts named in the table. The sign-off's ``clocks``
 check and its ``slack`` check on these layouts were not run.
