@@ -51,3 +51,6 @@ L3-03,2026-12-22,mts_top,final,17.6,0.0,5.3,14,0,67663,M8 straps at 10.8 um; fla
 S1,2026-12-22,mts_slice,signoff,27.6,0.0,11.7,,0,8981,SIGNOFF PASS; drop 1.10%; 29 minutes
 S1,2026-12-22,mts_hub,signoff,46.6,0.0,10.8,,0,29484,SIGNOFF PASS; drop 1.02%; 62 minutes and 23 GB
 S1,2026-12-22,mts_top,signoff,9.8,0.0,5.4,,0,87209,SIGNOFF FAIL on ir alone: drop 13.8% VDD 12.5% VSS at the hub; flat FF hold -14.7
+L4-01,2026-12-22,mts_slice,final,,,,,,3576,lock placement goals pass; die 8981.4 um2 (outline goal)
+L4-01,2026-12-22,mts_hub,final,,,,,,18220,lock placement goals pass; die 29484 um2 (outline goal)
+L4-01,2026-12-22,mts_top,final,,,,,,2149,lock bench placement goals pass; die 87209 um2 (outline goal)

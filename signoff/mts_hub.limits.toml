@@ -31,3 +31,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.022]
+
+# outline fixed at RTL freeze: 413.64 x 71.28 um, 64% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 29484.2
+max = 29484.3

@@ -31,3 +31,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.022]
+
+# outline fixed at RTL freeze: 94.77 x 94.77 um, 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 8981.3
+max = 8981.4

@@ -64,3 +64,9 @@ min = 3.99
 [[goal]]
 figure = "bench_peak_latency_cycles"     # longest descriptor-in to header-out, no backpressure, no bank conflict
 max = 24
+
+# outline fixed at RTL freeze: 416.232 x 209.52 um, about 2:1
+[[goal]]
+figure = "die_area_um2"
+min = 87208.9
+max = 87209.0
