@@ -19,7 +19,7 @@ equiv-hub: $(BUILD_DIR)/mts_hub/equiv/equiv.pass
 equiv-slice: $(BUILD_DIR)/mts_slice/equiv/equiv.pass
 equiv-top: $(BUILD_DIR)/mts_top/equiv/equiv.pass
 
-# $(call run_equiv,TOP,FILES,BLACKBOX[,REMOVED_OUTPUTS,CONSTANTS])
+# $(call run_equiv,TOP,FILES,BLACKBOX[,REMOVED_OUTPUTS,CONSTANTS,SETTLE])
 # eqcheck refuses a path through a symbolic link and inputs in its working folder, so it runs
 # in the real build folder with its inputs one folder below
 define run_equiv
@@ -47,6 +47,7 @@ define run_equiv
 	  echo "reset: {rst_n: 0, ring_rst_n: 0}"; \
 	  echo "reset_cycles: 4"; \
 	  $(if $(5),echo "constants: $(5)";) \
+	  $(if $(6),echo "settle_on: $(6)";) \
 	  echo "control_rule: off"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
@@ -80,6 +81,37 @@ $(BUILD_DIR)/mts_slice/equiv/equiv.pass: $(EQUIV_NETLIST_mts_slice) tools/eqchec
 $(BUILD_DIR)/mts_top/equiv/equiv.pass: $(EQUIV_NETLIST_mts_top) tools/eqcheck.mk
 	$(call run_equiv,mts_top,$(TOP_FILES),mts_hub mts_slice)
 
+# $(call run_equiv_folded,TOP,FOLDED,CONSTANTS,SETTLE) proves a final netlist against its copy
+# with the clock-gate copies folded
+define run_equiv_folded
+	@rm -f $@
+	@echo "equivalence of $(1): $< against $(2)"
+	@set -e; \
+	work=$$(realpath -m $(@D)); rm -rf $$work; mkdir -p $$work/in; \
+	cp $< $$work/in/net.v; cp $(2) $$work/in/folded.v; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/folded.v']"; \
+	  echo "  - ['in/net.v']"; \
+	  echo "verilog_design1_top: $(1)"; \
+	  echo "verilog_design2_top: $(1)"; \
+	  echo "liberty_files: [$(subst $(equiv_space),$(equiv_comma) ,$(strip $(EQUIV_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "clock: [clk, ring_clk]"; \
+	  echo "reset: {rst_n: 0, ring_rst_n: 0}"; \
+	  echo "reset_cycles: 4"; \
+	  echo "constants: $(3)"; \
+	  echo "settle_on: $(4)"; \
+	  echo "control_rule: off"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	} > $$work/job.yaml; \
+	status=0; (cd $$work && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1) || status=$$?; \
+	if [ $$status -ne 0 ]; then tail -20 $$work/eqcheck.log; echo "equivalence of $(1) not proved (exit $$status)"; exit 1; fi
+	@grep -o 'Verdict: .*' $(@D)/eqcheck.log
+	@touch $@
+endef
+
 # equivalence of each level's final layout with its RTL, in the functional mode
 
 EQUIV_FINAL_DIR = $(BUILD_DIR)/eqfinal
@@ -87,6 +119,11 @@ EQUIV_FINAL_PNR ?= laypnr -threads $(EQUIV_THREADS) -no_splash -exit
 EQUIV_FINAL_WALL_S ?= 900
 EQUIV_FINAL_CONSTANTS := {scan_en: 0, test_mode: 0}
 EQUIV_FINAL_REMOVED := scan_out
+
+# Both clocks tick through the four reset cycles, as the interface allows. Without the ticks
+# the latch of each clock-gate copy that the clock-tree stage adds powers up apart from its
+# original gate, and the hub and the top end undecided.
+EQUIV_FINAL_SETTLE := each_clock
 
 # the final database, before its DEF
 final_layout = $(firstword $(wildcard $(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/6_final.def))
@@ -113,15 +150,27 @@ $(foreach level,mts_hub mts_slice mts_top,$(EQUIV_FINAL_DIR)/$(level)/netlist.v)
 	mv $@.new $@
 
 $(EQUIV_FINAL_DIR)/%/check/equiv.pass: EQUIV_WALL_S = $(EQUIV_FINAL_WALL_S)
+$(EQUIV_FINAL_DIR)/mts_hub/folded/equiv.pass: EQUIV_WALL_S = $(EQUIV_FINAL_WALL_S)
 
-$(EQUIV_FINAL_DIR)/mts_hub/check/equiv.pass: $(EQUIV_FINAL_DIR)/mts_hub/netlist.v tools/eqcheck.mk
-	$(call run_equiv,mts_hub,$(HUB_FILES),,$(EQUIV_FINAL_REMOVED),$(EQUIV_FINAL_CONSTANTS))
+# The hub's 80 gate copies are proved in two steps, since one proof from the RTL ends
+# undecided: the netlist with each copy folded into its gate against the RTL, then the netlist
+# itself against the folded one.
+$(EQUIV_FINAL_DIR)/mts_hub/folded.v: $(EQUIV_FINAL_DIR)/mts_hub/netlist.v tools/fold_gate_copies.awk
+	awk -f tools/fold_gate_copies.awk $< $< > $@.new
+	mv $@.new $@
+
+$(EQUIV_FINAL_DIR)/mts_hub/folded/equiv.pass: $(EQUIV_FINAL_DIR)/mts_hub/folded.v tools/eqcheck.mk
+	$(call run_equiv,mts_hub,$(HUB_FILES),,$(EQUIV_FINAL_REMOVED),$(EQUIV_FINAL_CONSTANTS),$(EQUIV_FINAL_SETTLE))
+
+$(EQUIV_FINAL_DIR)/mts_hub/check/equiv.pass: $(EQUIV_FINAL_DIR)/mts_hub/netlist.v $(EQUIV_FINAL_DIR)/mts_hub/folded.v \
+		$(EQUIV_FINAL_DIR)/mts_hub/folded/equiv.pass tools/eqcheck.mk
+	$(call run_equiv_folded,mts_hub,$(EQUIV_FINAL_DIR)/mts_hub/folded.v,$(EQUIV_FINAL_CONSTANTS),$(EQUIV_FINAL_SETTLE))
 
 $(EQUIV_FINAL_DIR)/mts_slice/check/equiv.pass: $(EQUIV_FINAL_DIR)/mts_slice/netlist.v tools/eqcheck.mk
-	$(call run_equiv,mts_slice,$(SLICE_FILES),,$(EQUIV_FINAL_REMOVED),$(EQUIV_FINAL_CONSTANTS))
+	$(call run_equiv,mts_slice,$(SLICE_FILES),,$(EQUIV_FINAL_REMOVED),$(EQUIV_FINAL_CONSTANTS),$(EQUIV_FINAL_SETTLE))
 
 $(EQUIV_FINAL_DIR)/mts_top/check/equiv.pass: $(EQUIV_FINAL_DIR)/mts_top/netlist.v tools/eqcheck.mk
-	$(call run_equiv,mts_top,$(TOP_FILES),mts_hub mts_slice,$(EQUIV_FINAL_REMOVED),$(EQUIV_FINAL_CONSTANTS))
+	$(call run_equiv,mts_top,$(TOP_FILES),mts_hub mts_slice,$(EQUIV_FINAL_REMOVED),$(EQUIV_FINAL_CONSTANTS),$(EQUIV_FINAL_SETTLE))
 
 # The slice's final netlist with one AND gate made an OR must be found unequal, with exit 1.
 # No answer (exit 2) or a refusal does not count.
@@ -142,4 +191,4 @@ equiv-final-broken: $(EQUIV_FINAL_DIR)/mts_slice/netlist.v
 	@echo "equiv-final-broken: the changed gate was found, as it must be"
 
 $(EQUIV_FINAL_BROKEN)/check/equiv.pass: $(EQUIV_FINAL_BROKEN)/netlist.v
-	$(call run_equiv,mts_slice,$(SLICE_FILES),,$(EQUIV_FINAL_REMOVED),$(EQUIV_FINAL_CONSTANTS))
+	$(call run_equiv,mts_slice,$(SLICE_FILES),,$(EQUIV_FINAL_REMOVED),$(EQUIV_FINAL_CONSTANTS),$(EQUIV_FINAL_SETTLE))
