@@ -260,6 +260,13 @@ leaf gates are the exceptions, each placed beside its registers: the I1 skid ent
 the port's valid and the registered ready, and the time-of-day port registers, enabled by
 ``tod_load``. Each leaves about 330 ps of the port's budget for the enable.
 
+In a slice the occupancy registers of each key FIFO share its root gate, and the stage valids,
+the event counter and the bank initialization counter have gates of their own. With no key in
+flight the only slice registers on the free core clock are the group valids, the FIFO credits,
+the reset synchronizers and the core side of the two crossings. Each SRAM macro has one gate on
+its read clock and one on its write clock inside its wrapper, enabled by that port's enable. The
+macro holds its read word while the read enable is low, so the gated read clock changes no output.
+
 All flops become scan flops after the floorplan and are stitched by location after the first
 global placement, each chain within one clock domain and at most 950 flops, none ending on a
 synchronizer's first stage. The chain counts (40 in the hub, 7 in a slice, 6 in the top) come from

@@ -21,6 +21,7 @@ module mts_hub_park (
     // descriptor macros, read on the retire edge so the word is there in E2
     mts_park_ram u_ram_low (
         .clk        (clk),
+        .scan_en    (scan_en),
         .read       (retire),
         .read_addr  (read_ptr),
         .read_data  (retire_desc[63:0]),
@@ -31,6 +32,7 @@ module mts_hub_park (
 
     mts_park_ram u_ram_high (
         .clk        (clk),
+        .scan_en    (scan_en),
         .read       (retire),
         .read_addr  (read_ptr),
         .read_data  (retire_desc[127:64]),

@@ -191,6 +191,7 @@ module mts_slice #(
     mts_slice_banks u_banks (
         .clk        (clk),
         .rst        (rst),
+        .scan_en    (scan_en),
         .read       (bank_read),
         .read_row   (bank_read_row),
         .read_data  (bank_read_data),
@@ -204,6 +205,7 @@ module mts_slice #(
     mts_slice_control u_control (
         .clk            (clk),
         .rst            (rst),
+        .scan_en        (scan_en),
         .ring_clk       (ring_clk),
         .ring_rst       (ring_rst),
         .slice_id       (slice_id),

@@ -1,6 +1,7 @@
 module mts_slice_control (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
     input  wire        ring_clk,
     input  wire        ring_rst,
     input  wire [1:0]  slice_id,
@@ -24,6 +25,8 @@ module mts_slice_control (
     wire [2:0]  copies;
     wire [2:0]  drops;
     wire        capture;
+    wire        events_enable;
+    wire        events_clk;
 
     // ring side
     reg  [31:0] ctrl;
@@ -91,7 +94,17 @@ module mts_slice_control (
         endcase
     end
 
-    always @(posedge clk) begin
+    // without a key in the group every step is zero, so the counter holds unless the select changes
+    assign events_enable = rst || capture || |group_valid || group_conflict;
+
+    mts_clock_gate u_events_gate (
+        .clk     (clk),
+        .enable  (events_enable),
+        .scan_en (scan_en),
+        .gclk    (events_clk)
+    );
+
+    always @(posedge events_clk) begin
         if (rst) begin
             event_select <= 2'd0;
             events       <= 32'd0;

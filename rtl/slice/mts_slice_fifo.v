@@ -41,20 +41,31 @@ module mts_slice_fifo (
 
     genvar n;
 
+    // the pop comes late from the merge, so the gate opens whenever a key is held or arrives.
+    // the occupancy holds while the FIFO is empty, so it shares the gate, which the reset also
+    // opens. the credit stays on the free clock, since it clears in the cycle after the last
+    // pop, when the gate would otherwise have to stay open for it
+    assign storage_enable = rst || push || head_valid;
+
+    mts_clock_gate u_storage_gate (
+        .clk     (clk),
+        .enable  (storage_enable),
+        .scan_en (scan_en),
+        .gclk    (storage_clk)
+    );
+
     // occupancy, and one-hot pointers into the body
-    always @(posedge clk) begin
+    always @(posedge storage_clk) begin
         if (rst) begin
             count        <= 5'd0;
             head_valid   <= 1'b0;
             second_valid <= 1'b0;
             body_read    <= {{BODY-1{1'b0}}, 1'b1};
             body_write   <= {{BODY-1{1'b0}}, 1'b1};
-            credit       <= 1'b0;
         end else begin
             count        <= count_next;
             head_valid   <= count_next != 5'd0;
             second_valid <= count_next >= 5'd2;
-            credit       <= pop;
             if (second_from_body) begin
                 body_read <= {body_read[BODY-2:0], body_read[BODY-1]};
             end
@@ -64,15 +75,13 @@ module mts_slice_fifo (
         end
     end
 
-    // the pop comes late from the merge, so the gate opens whenever a key is held or arrives
-    assign storage_enable = push || head_valid;
-
-    mts_clock_gate u_storage_gate (
-        .clk     (clk),
-        .enable  (storage_enable),
-        .scan_en (scan_en),
-        .gclk    (storage_clk)
-    );
+    always @(posedge clk) begin
+        if (rst) begin
+            credit <= 1'b0;
+        end else begin
+            credit <= pop;
+        end
+    end
 
     // head, second and body entries
     always @(posedge storage_clk) begin

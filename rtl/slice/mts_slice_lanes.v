@@ -84,10 +84,25 @@ module mts_slice_lanes #(
     reg  [64*LANES-1:0]     s9_state;
     wire                    s9_clk;
 
+    // valids of every stage
+    wire                    valid_enable;
+    wire                    valid_clk;
+
     genvar lane;
     genvar source;
     genvar pipe;
     genvar b;
+
+    // valid registers, stopped while no key is in the lanes. bank_read is never set without an
+    // S4 valid, nor s7_report without an S7 valid, so neither needs to open the gate
+    assign valid_enable = rst || |lane_valid || |s4_valid || |s5_valid || |s6_valid || |s7_valid || |s8_forward;
+
+    mts_clock_gate u_valid_gate (
+        .clk     (clk),
+        .enable  (valid_enable),
+        .scan_en (scan_en),
+        .gclk    (valid_clk)
+    );
 
     // S4
     mts_clock_gate u_s4_gate (
@@ -97,7 +112,7 @@ module mts_slice_lanes #(
         .gclk    (s4_clk)
     );
 
-    always @(posedge clk) begin
+    always @(posedge valid_clk) begin
         if (rst) begin
             s4_valid  <= {LANES{1'b0}};
             bank_read <= 8'd0;
@@ -126,7 +141,7 @@ module mts_slice_lanes #(
         .gclk    (s5_clk)
     );
 
-    always @(posedge clk) begin
+    always @(posedge valid_clk) begin
         if (rst) begin
             s5_valid <= {LANES{1'b0}};
         end else begin
@@ -152,7 +167,7 @@ module mts_slice_lanes #(
         .gclk    (s6_clk)
     );
 
-    always @(posedge clk) begin
+    always @(posedge valid_clk) begin
         if (rst) begin
             s6_valid <= {LANES{1'b0}};
         end else begin
@@ -217,7 +232,7 @@ module mts_slice_lanes #(
         .gclk    (s7_clk)
     );
 
-    always @(posedge clk) begin
+    always @(posedge valid_clk) begin
         if (rst) begin
             s7_valid  <= {LANES{1'b0}};
             s7_report <= {LANES{1'b0}};
@@ -257,7 +272,7 @@ module mts_slice_lanes #(
         .gclk    (s9_clk)
     );
 
-    always @(posedge clk) begin
+    always @(posedge valid_clk) begin
         if (rst) begin
             s8_forward <= {LANES{1'b0}};
         end else begin
