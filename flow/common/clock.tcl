@@ -1,6 +1,8 @@
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # far earlier than the registers beside them. Their clock pins are taken off
 # the net before the tree is built and hung on the register tree afterwards.
+# A macro clock pin behind a gate of its own keeps the gate, whose clock pin
+# is taken off instead. Each entry is {macro pin net gate}.
 proc detach_macro_clocks {masters pins} {
     set detached {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -13,8 +15,23 @@ proc detach_macro_clocks {masters pins} {
             if {$net eq "NULL"} {
                 error "detach_macro_clocks: [$inst getName]/$pin is on no net"
             }
-            lappend detached [list [$inst getName] $pin [$net getName]]
-            $iterm disconnect
+            set gate ""
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                    set gate [$driver getInst]
+                }
+            }
+            if {$gate eq ""} {
+                lappend detached [list [$inst getName] $pin [$net getName] ""]
+                $iterm disconnect
+                continue
+            }
+            set gate_clock [$gate findITerm CLK]
+            if {[$gate_clock getNet] eq "NULL"} {
+                error "detach_macro_clocks: [$gate getName] is on no clock net"
+            }
+            lappend detached [list [$inst getName] $pin [[$gate_clock getNet] getName] [$gate getName]]
+            $gate_clock disconnect
         }
     }
     puts "detach_macro_clocks: [llength $detached] pins"
@@ -56,19 +73,26 @@ proc tree_leaves {net} {
 # Each macro gets a buffer of its own beside its clock pins, driven from the
 # net that feeds the nearest register leaf, so the macro sits at the depth of
 # the registers; its clock pins load a leaf buffer too heavily to share one.
-proc attach_macro_clocks {detached buffer} {
+# A macro behind its own gates would then be clocked a gate's delay after its
+# registers, which costs hold buffers on all its inputs, since the macro also
+# asks 50 ps of hold. Its buffer is fed from gate_levels further up, and the
+# gate is moved beside the clock pins and sized for them.
+proc attach_macro_clocks {detached buffer gate_cell gate_levels} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer]
+    set gate_master [[ord::get_db] findMaster $gate_cell]
     set by_macro {}
     foreach entry $detached {
-        lassign $entry name pin net_name
-        dict lappend by_macro $name [list $pin $net_name]
+        lassign $entry name pin net_name gate
+        dict lappend by_macro $name [list $pin $net_name $gate]
     }
     set index 0
     dict for {name pins} $by_macro {
         set inst [$block findInst $name]
         lassign [lindex $pins 0] pin net_name
         lassign [[$inst findITerm $pin] getAvgXY] found x y
+        set gated [expr {[lsearch -exact -index 2 -not $pins ""] >= 0}]
+
         # the depth that most register leaves have, so the macro is clocked
         # with the registers around it
         set leaves [tree_leaves [$block findNet $net_name]]
@@ -100,6 +124,15 @@ proc attach_macro_clocks {detached buffer} {
             error "attach_macro_clocks: $net_name has no register leaf for $name"
         }
         set parent [[[$best getInst] findITerm A] getNet]
+        if {$gated} {
+            for {set level 0} {$level < $gate_levels} {incr level} {
+                foreach driver [$parent getITerms] {
+                    if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                        set parent [[[$driver getInst] findITerm A] getNet]
+                    }
+                }
+            }
+        }
 
         set cell [odb::dbInst_create $block $master "clkbuf_macro_$index"]
         set out [odb::dbNet_create $block "clknet_macro_$index"]
@@ -107,12 +140,21 @@ proc attach_macro_clocks {detached buffer} {
         [$cell findITerm A] connect $parent
         [$cell findITerm Y] connect $out
         foreach entry $pins {
-            [$inst findITerm [lindex $entry 0]] connect $out
+            lassign $entry pin net_name gate
+            if {$gate eq ""} {
+                [$inst findITerm $pin] connect $out
+                continue
+            }
+            set gate_inst [$block findInst $gate]
+            $gate_inst swapMaster $gate_master
+            [$gate_inst findITerm CLK] connect $out
+            $gate_inst setLocation $x $y
+            $gate_inst setPlacementStatus PLACED
         }
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
-        puts [format "attach_macro_clocks: %s on %s from %s, %.1f um from the leaf" $name [$cell getName] \
-            [$parent getName] [ord::dbu_to_microns $best_distance]]
+        puts [format "attach_macro_clocks: %s on %s from %s, %.1f um from the leaf%s" $name [$cell getName] \
+            [$parent getName] [ord::dbu_to_microns $best_distance] [expr {$gated ? ", gated, $gate_levels levels up" : ""}]]
         incr index
     }
     connect_supplies

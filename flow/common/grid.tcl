@@ -28,4 +28,48 @@ proc partition_grid {} {
     add_pdn_connect -grid macros -layers {M5 M6}
 
     pdngen
+    split_supply_pins M6 5.4
 }
+
+# The top's drop analysis takes a partition's current at the middle of each of
+# its supply pin shapes. Straps published whole would put it all on one line
+# across the partition, so each strap is published in pieces of one M5 pitch.
+proc split_supply_pins {layer_name piece} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set step [ord::microns_to_dbu $piece]
+    foreach name {VDD VSS} {
+        set bterm [$block findBTerm $name]
+        set straps {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box getTechLayer] eq $layer} {
+                    lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+            odb::dbBPin_destroy $bpin
+        }
+        set pieces 0
+        foreach strap $straps {
+            lassign $strap xlo ylo xhi yhi
+            set horizontal [expr {$xhi - $xlo > $yhi - $ylo}]
+            set from [expr {$horizontal ? $xlo : $ylo}]
+            set to [expr {$horizontal ? $xhi : $yhi}]
+            set count [expr {max(1, ($to - $from) / $step)}]
+            for {set index 0} {$index < $count} {incr index} {
+                set lo [expr {$from + ($to - $from) * $index / $count}]
+                set hi [expr {$from + ($to - $from) * ($index + 1) / $count}]
+                set bpin [odb::dbBPin_create $bterm]
+                if {$horizontal} {
+                    odb::dbBox_create $bpin $layer $lo $ylo $hi $yhi
+                } else {
+                    odb::dbBox_create $bpin $layer $xlo $lo $xhi $hi
+                }
+                $bpin setPlacementStatus FIRM
+                incr pieces
+            }
+        }
+        puts "split_supply_pins: $name, [llength $straps] straps in $pieces pins"
+    }
+}
+

@@ -8,5 +8,5 @@ detailed_placement
 
 # root gates stay where the RTL put them, one copy each
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}[tree_options $clock_skew]
-attach_macro_clocks $parking $clock_root_buffer
+attach_macro_clocks $parking $clock_root_buffer ICGx3_ASAP7_75t_L 3
 detailed_placement
