@@ -63,6 +63,11 @@ set spine_inputs [get_ports {res_valid* res_data* credit* slice_ready* tod_sec* 
 set spine_outputs [get_ports {key_valid* key_data*}]
 set_input_delay {*}$core -max 250 $spine_inputs
 set_input_delay {*}$core -min $spine_input_min $spine_inputs
+
+# The result data arrive earliest: their K1 registers can be clocked ahead of the hub's mean,
+# and the top's clock path to them is derated apart from the hub's, so the hub pads them itself.
+set result_input_min -20
+set_input_delay {*}$core -min $result_input_min [get_ports res_data*]
 set_output_delay {*}$core -max 250 $spine_outputs
 set_output_delay {*}$core -min 0 $spine_outputs
 

@@ -50,7 +50,7 @@ set ring [at_mean_arrival ring_clk]
 
 # spine, against the top's K2 registers
 # every spine input leaves a register of the top, at least a clock-to-output after the edge
-set spine_input_min 20
+set spine_input_min 10
 set spine_inputs [get_ports {key_valid* key_data*}]
 set spine_outputs [get_ports {res_valid* res_data* credit* init_done}]
 set_input_delay {*}$core -max 250 $spine_inputs

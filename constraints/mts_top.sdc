@@ -78,6 +78,12 @@ set_case_analysis 1 [get_pins {u_hub/p2_hdr_data[157] u_hub/p3_hdr_data[157]}]
 set_input_delay {*}$ring -max 3600 [get_ports ring_in*]
 set_input_delay {*}$ring -min 0 [get_ports ring_in*]
 set_output_delay {*}$ring -max 3600 [get_ports ring_out*]
+
+# The flat design reads the ring inputs up to 2 ps nearer hold at the top's own node than the
+# top's run does, so the flow pads them against 5 ps less; the sign-off keeps the budget of 0.
+if {$mode eq "flow"} {
+    set_input_delay {*}$ring -min -5 [get_ports ring_in*]
+}
 set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 
 # scan chains: the hub's 0 to 39, then 7 for each slice and the top's own 68 to 73, the last

@@ -97,6 +97,38 @@ Spine ports (hub and slice)
    capturing register's hold time at FF is below 0 ps over its whole table and the wire adds to
    the path.
 
+   Two terms are missing from that figure, and flat timing of the whole block shows them. The
+   top's registers are clocked by its own tree, whose late and early branches differ, and the
+   launch's clock path in the top is derated early while the capture's path is derated late
+   beyond the point where they part, the clock root of the top. Neither appears in a partition's
+   own run. The budget of each spine input is therefore taken from flat timing at FF: for every
+   input pin the worst hold slack through it, flat, is compared with the partition's own worst
+   hold slack from that port, and the least difference is added to the 20 ps, less 5 ps kept in
+   hand. On the layouts of commit 6953b82 (func mode, FF, the sign-off's parasitics):
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Inputs
+        - Least difference, flat less own (ps)
+        - Minimum input delay (ps)
+      * - hub ``res_data``
+        - -37.3
+        - -20
+      * - hub ``res_valid``, ``credit``, ``slice_ready``, ``tod_*``
+        - +1.7 or more
+        - 20
+      * - slice ``key_*``
+        - -4.2
+        - 10
+
+   The worst result-data path shows the terms. Its K1 register (``u_spine_hub.g_res[8]``) is
+   clocked at 244.8 ps, early derate included, its data reach the hub's pin at 284.9 ps, and the
+   hub's registers, whose mean latency behind the clock pin is 214.9 ps, see the pin's clock at
+   80.8 ps, so the data arrive 10.8 ps before the hub's mean, not 20 ps after it. The late derate
+   on the top's 80.8 ps to the pin and the spread of the hub's queue rows add the rest. The hub
+   and the slice pad these inputs themselves against the lower budgets, in both modes.
+
 Pipe ports (minimum delays)
    The pipe inputs keep a minimum input delay of 0 in the hub as at the top, because the top's
    port buffer, a few ps at FF, is all that lies between them.
@@ -107,6 +139,10 @@ Ring ports (hub and slice)
    output delay at each partition, each partition keeps 3578 ps for its own path and the top's wire
    between them 822 ps. The top's ``ring_out`` comes from slice 3 and leaves 800 ps for the top's
    wire against the top's budget of 3600 ps.
+
+   Flat timing read the top's ``ring_in`` paths 1.5 ps short of hold at FF where the top's own
+   run met them, so the layout flow pads them against a minimum input delay of -5 ps. The
+   sign-off's modes keep the specification's 0.
 
 Scan ports (hub and slice)
    In the ``shift`` mode the top's wire between a scan port and a partition's pin is allowed
@@ -128,12 +164,16 @@ Minimum delays not given in the table below are 0.
      - 320
      - 350
    * - ``mts_hub``
-     - ``key_*``, ``res_*``, ``credit``, ``slice_ready``, ``tod_*``
+     - ``res_data``
+     - 250 (minimum -20)
+     -
+   * - ``mts_hub``
+     - ``key_*``, ``res_valid``, ``credit``, ``slice_ready``, ``tod_*``
      - 250 (minimum 20)
      - 250
    * - ``mts_slice``
      - ``key_*``, ``res_*``, ``credit``, ``init_done``
-     - 250 (minimum 20)
+     - 250 (minimum 10)
      - 250
    * - both
      - ``ring_in``, ``ring_out``

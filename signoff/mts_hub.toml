@@ -13,9 +13,13 @@ input_ns = [0.0, 0.320]
 output_ns = [0.0, 0.350]
 
 [[timing.port]]
-name = ["key_*", "res_*", "credit*", "slice_ready*", "tod_*"]   # spine and time of day, against the top's registers
+name = ["key_*", "res_valid*", "credit*", "slice_ready*", "tod_*"]   # spine and time of day, against the top's registers
 input_ns = [0.020, 0.250]                      # the top's registers launch at least a clock-to-output late
 output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["res_data*"]                           # result data, whose K1 registers the flat design clocks ahead of the hub's mean
+input_ns = [-0.020, 0.250]
 
 [[timing.port]]
 name = ["ring_in*", "ring_out*"]

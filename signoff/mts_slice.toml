@@ -9,7 +9,7 @@ gds = "build/mts_slice/6_final.gds"
 # port budgets, derived from the top's in the constraints page, in both modes
 [[timing.port]]
 name = ["key_*", "res_*", "credit*", "init_done"]   # spine, against the top's K2 registers
-input_ns = [0.020, 0.250]                      # the top's registers launch at least a clock-to-output late
+input_ns = [0.010, 0.250]                      # the top's registers launch at least a clock-to-output late, less the flat offset
 output_ns = [0.0, 0.250]
 
 [[timing.port]]
