@@ -62,9 +62,11 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $block_halo -halo_width_y $block_halo
 
 # The top's grid joins the partitions' M6 pins from M7, and M8 and M9 carry
-# power alone, fed at points of a 50 um grid on M9. M7 can be no wider than
-# 0.544 um, so the M8 straps cross it every 10.8 um, which keeps the current's
-# way along M7 short.
+# power alone, fed by the bumps over M9. M7 can be no wider than 0.544 um, so
+# the M8 straps cross it every 10.8 um, which keeps the current's way along M7
+# short. M9's sheet resistance is as high as M7's, and at 1.6 um every 25 um
+# it spread each bump's current too little, so each rail has a 2 um strap
+# every 12.5 um.
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
@@ -74,7 +76,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

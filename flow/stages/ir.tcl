@@ -60,8 +60,12 @@ puts $results [format "power_mw %.3f" $power_mw]
 # the libraries' TT corner is at 0.7 V
 set supply 0.7
 
-# A partition is fed at its M6 pins by the top. The top is fed at points of a
-# 50 um grid on its M9 straps: every other strap of each rail, every 50 um along it.
+# A partition is fed at its M6 pins by the top. The top is fed by bumps of
+# 16 um on a 50 um grid for each rail, the ground's shifted by half a pitch in
+# x; under each bump the rail's M9 straps take points every 4 um.
+set bump_pitch 50.0
+set bump_size 16.0
+set bump_step 4.0
 foreach net {VDD VSS} {
     if {$ir_feed eq "M9"} {
         set sources [open $out/6_final_${net}_sources.txt w]
@@ -70,25 +74,36 @@ foreach net {VDD VSS} {
         foreach swire [[$block findNet $net] getSWires] {
             foreach box [$swire getWires] {
                 if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-                    lappend straps [list [$box xCenter] [$box yMin] [$box yMax]]
+                    lappend straps [list [ord::dbu_to_microns [$box xCenter]] \
+                        [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
                 }
             }
         }
-        set straps [lsort -integer -index 0 -unique $straps]
-        set index 0
-        foreach strap $straps {
-            lassign $strap x ylo yhi
-            if {$index % 2 == 0} {
-                for {set y [expr {$ylo + [ord::microns_to_dbu 25.0]}]} {$y < $yhi} {incr y [ord::microns_to_dbu 50.0]} {
-                    set xum [ord::dbu_to_microns $x]
-                    set yum [ord::dbu_to_microns $y]
-                    puts $sources [format "%.3f, %.3f, 1.6, %.3f" $xum $yum [expr {$net eq "VDD" ? $supply : 0.0}]]
-                    lappend points [format {["M9", %.3f, %.3f]} $xum $yum]
+        set straps [lsort -real -index 0 -unique $straps]
+        set die [$block getDieArea]
+        set die_x [ord::dbu_to_microns [$die xMax]]
+        set die_y [ord::dbu_to_microns [$die yMax]]
+        set shift [expr {$net eq "VDD" ? 0.0 : $bump_pitch / 2}]
+        for {set bump_x [expr {$bump_pitch / 2 + $shift - $bump_pitch}]} {$bump_x < $die_x} {set bump_x [expr {$bump_x + $bump_pitch}]} {
+            for {set bump_y [expr {$bump_pitch / 2}]} {$bump_y < $die_y} {set bump_y [expr {$bump_y + $bump_pitch}]} {
+                foreach strap $straps {
+                    lassign $strap x ylo yhi
+                    if {abs($x - $bump_x) > $bump_size / 2} {
+                        continue
+                    }
+                    for {set y [expr {$bump_y - $bump_size / 2 + $bump_step / 2}]} {$y < $bump_y + $bump_size / 2} {set y [expr {$y + $bump_step}]} {
+                        if {$y > $ylo && $y < $yhi} {
+                            puts $sources [format "%.3f, %.3f, 2.0, %.3f" $x $y [expr {$net eq "VDD" ? $supply : 0.0}]]
+                            lappend points [format {["M9", %.3f, %.3f]} $x $y]
+                        }
+                    }
                 }
             }
-            incr index
         }
         close $sources
+        if {[llength $points] == 0} {
+            error "no M9 strap of $net lies under a bump"
+        }
         puts $results "sources.$net = \[[join $points {, }]\]"
         set options [list -vsrc $out/6_final_${net}_sources.txt]
     } else {
