@@ -54,3 +54,6 @@ S1,2026-12-22,mts_top,signoff,9.8,0.0,5.4,,0,87209,SIGNOFF FAIL on ir alone: dro
 L4-01,2026-12-22,mts_slice,final,,,,,,3576,lock placement goals pass; die 8981.4 um2 (outline goal)
 L4-01,2026-12-22,mts_hub,final,,,,,,18220,lock placement goals pass; die 29484 um2 (outline goal)
 L4-01,2026-12-22,mts_top,final,,,,,,2149,lock bench placement goals pass; die 87209 um2 (outline goal)
+L4-06,2026-12-22,mts_top,bench,,,,,,,mutants 29 of 30 and 17 of 20 before and after; survivors 27 90 94 99 then 5 27 90 95 100; 5 caught by a later bench change not run through sign-off
+L4-06,2026-12-22,mts_slice,bench,,,,,,,mutants 27 of 30 and 16 of 20 before; 30 of 30 and 17 of 20 after; 95 103 105 left
+L4-06,2026-12-22,mts_hub,bench,,,,,,,mutants 26 of 30 and 19 of 20 before; 26 of 30 and 20 of 20 after; 10 14 25 28 left

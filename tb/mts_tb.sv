@@ -499,9 +499,37 @@ module mts_tb;
   endfunction
 
   // E3 seconds: the time of day of the retire cycle, or the one from before a load in a drain
-  function automatic void upper_seconds(longint valid_cycle, output bit [47:0] list[$]);
+  function automatic void upper_seconds(longint valid_cycle, bit drain_affected,
+                                        output bit [47:0] list[$]);
     bit [47:0] upper;
+    int held;
     list.delete();
+
+    // a copy that passed I2 before a load and shows its header inside the drain was stamped
+    // with the time from before the load
+    held = -1;
+    foreach (loads[i]) begin
+      if (held < 0 && !drain_affected && valid_cycle >= loads[i].cycle + STEP_LAG + 2 &&
+          (loads[i].end_cycle < 0 || valid_cycle <= loads[i].end_cycle)) begin
+        held = i;
+      end
+    end
+    if (held >= 0) begin
+      for (longint k = valid_cycle - 8; k <= loads[held].cycle; k++) begin
+        if (k >= 0) begin
+          upper = tod_hist[k].sec + 48'd1;
+          if (!has_second(list, upper)) begin
+            list.push_back(upper);
+          end
+        end
+      end
+      upper = loads[held].prior.sec + 48'd1;
+      if (!has_second(list, upper)) begin
+        list.push_back(upper);
+      end
+      return;
+    end
+
     for (longint k = valid_cycle - 8; k <= valid_cycle - 4; k++) begin
       if (k >= 0) begin
         upper = tod_hist[k].sec + 48'd1;
@@ -526,7 +554,7 @@ module mts_tb;
     bit [47:0] uppers[$];
     bit ok;
     header = header_t'(a.header);
-    upper_seconds(a.first_valid, uppers);
+    upper_seconds(a.first_valid, a.drain_affected, uppers);
     ok = 0;
     foreach (list[i]) begin
       foreach (uppers[u]) begin
@@ -909,19 +937,26 @@ module mts_tb;
     return state;
   endfunction
 
+  // accesses stay refused until the core shows itself active, 64 cycles after its
+  // synchronized reset ends, the node sees that a ring cycle later, and the reload ends. four
+  // ring cycles are taken for the reload's "about five"
+  function automatic longint reload_end_ps();
+    return longint'(66.0 * period_ns * 1000.0) + 5 * 2 * RING_HALF_PS;
+  endfunction
+
   // 0: accepted, 1: refused, 2: either, for a core register at a time
   function automatic int core_access_at(longint time_ps);
     int state;
     state = 0;
     foreach (core_resets[i]) begin
       if (time_ps >= core_resets[i].fall_ps + 40000 &&
-          (core_resets[i].rise_ps < 0 || time_ps <= core_resets[i].rise_ps + 16000)) begin
+          (core_resets[i].rise_ps < 0 || time_ps <= core_resets[i].rise_ps + reload_end_ps())) begin
         return 1;
       end
       if (time_ps >= core_resets[i].fall_ps && time_ps < core_resets[i].fall_ps + 40000) begin
         state = 2;
       end
-      if (core_resets[i].rise_ps >= 0 && time_ps > core_resets[i].rise_ps + 16000 &&
+      if (core_resets[i].rise_ps >= 0 && time_ps > core_resets[i].rise_ps + reload_end_ps() &&
           (core_resets[i].ready_ps < 0 || time_ps <= core_resets[i].ready_ps + 100000)) begin
         state = 2;
       end
@@ -1221,10 +1256,11 @@ module mts_tb;
       change.certain_ps = time_ps + WRITE_TAKEN_PS;
       corr_events[index].push_back(change);
     end
+    // a write that keeps the selection leaves the count as it was
     if (kind == REG_CTRL) begin
       selection = int'(regs.ctrl[index][2:1]);
-      events_low_start[index] = time_ps + 100000;
       if (selection != int'(data[2:1])) begin
+        events_low_start[index] = time_ps + 100000;
         events_high_start[index] = time_ps - 50000;
       end
     end
@@ -1708,6 +1744,11 @@ module mts_tb;
     ready_kind[2] = READY_OFF;
     cycles(100);
     core_reset(6);
+
+    // a word every ring cycle across the reload, each refused until the reload has ended
+    for (int i = 0; i < 18; i++) begin
+      ring_send(2, 1 + i % 5, i % 5 == 0 ? 0 : i % 2, 0);
+    end
     ring_read(1, 'h022);
     ready_kind[2] = READY_ON;
     load_tod(48'd320, 30'd0, 32'h0000_BDA1);
@@ -1933,10 +1974,10 @@ module mts_tb;
     end
   endtask
 
-  // Z heads pipe 0's FIFO and waits for older keys of another session on its bank at pipe 1's
-  // head, one of them or two. X follows Z on pipe 0. Y, of X's session with a younger key,
-  // reaches pipe 1's head while Z still waits, and only X as a second key holds it back
-  task automatic second_keys(int held_cycles);
+  // Z heads one pipe's FIFO and waits for older keys of another session on its bank at another
+  // pipe's head, one of them or two. X follows Z on Z's pipe. Y, of X's session with a younger
+  // key, reaches the other head while Z still waits, and only X as a second key holds it back
+  task automatic second_keys(int held_cycles, int z_pipe, int y_pipe, int row);
     tod_t now;
     int slice;
     int session_a;
@@ -1953,25 +1994,26 @@ module mts_tb;
     string what;
 
     slice = 2;
-    session_a = slice | (3 << 2) | ((8 + 4 * held_cycles) << 5);
-    session_b = slice | (3 << 2) | ((9 + 4 * held_cycles) << 5);
-    session_s = slice | (5 << 2) | ((10 + 4 * held_cycles) << 5);
+    session_a = slice | (3 << 2) | (row << 5);
+    session_b = slice | (3 << 2) | ((row + 1) << 5);
+    session_s = slice | (5 << 2) | ((row + 2) << 5);
     now = tod_hist[cyc];
     @(posedge clk);
-    w[0] = marked_desc(1, session_b, 0, now, -1100);
-    w[1] = marked_desc(1, session_b, 0, now, -1050);
-    z = marked_desc(0, session_a, 0, now, -1000);
-    x = marked_desc(0, session_s, 0, now, -900);
-    y = marked_desc(1, session_s, 0, now, -899);
-    push(0, z);
-    push(0, x);
+    w[0] = marked_desc(y_pipe, session_b, 0, now, -1100);
+    w[1] = marked_desc(y_pipe, session_b, 0, now, -1050);
+    z = marked_desc(z_pipe, session_a, 0, now, -1000);
+    x = marked_desc(z_pipe, session_s, 0, now, -900);
+    y = marked_desc(y_pipe, session_s, 0, now, -899);
+    push(z_pipe, z);
+    push(z_pipe, x);
     for (int i = 0; i < held_cycles; i++) begin
-      push(1, w[i]);
+      push(y_pipe, w[i]);
     end
-    push(1, y);
+    push(y_pipe, y);
     cycles(50);
 
-    what = $sformatf("second key, head held %0d cycles", held_cycles);
+    what = $sformatf("second key of pipe %0d before pipe %0d, head held %0d cycles", z_pipe,
+                     y_pipe, held_cycles);
     found_z = accepted_of(z, what);
     found_x = accepted_of(x, what);
     found_y = accepted_of(y, what);
@@ -1990,6 +2032,72 @@ module mts_tb;
     expect_number(found_y, 2, 0, what);
   endtask
 
+  // a pipe's FIFO is filled behind older keys of its bank from the next pipe, so that its keys
+  // leave through every entry of the FIFO body. each of them has a twin of its session on a
+  // third pipe, a little older and accepted no later, which the order check requires first
+  task automatic body_order(int slice, int pipe);
+    int other;
+    int third;
+    int base;
+    int session;
+
+    other = (pipe + 1) % 4;
+    third = (pipe + 2) % 4;
+    base = slice | (4 << 2);
+    @(posedge clk);
+    for (int i = 0; i < 40; i++) begin
+      push(other, plain_desc(other, same_bank(base, 0), i));
+    end
+    push_idle(pipe, 4);
+    push_idle(third, 5);
+    push(pipe, plain_desc(pipe, same_bank(base, 1), 100000));
+    for (int i = 1; i < 16; i++) begin
+      session = slice | (7 << 2) | ((64 + 15 * pipe + i - 1) << 5);
+      push(pipe, plain_desc(pipe, session, 100000 + 4 * i));
+      push(third, plain_desc(third, session, 100000 + 4 * i - 1));
+    end
+    cycles(100);
+  endtask
+
+  // every order of the four pipes in one group, for each pattern of drop markers by rank
+  task automatic group_orders(int slice);
+    tod_t now;
+    int ranks[4];
+    int session;
+    int count;
+    bit [3:0] patterns[3];
+
+    patterns[0] = 4'b0101;
+    patterns[1] = 4'b1001;
+    patterns[2] = 4'b0011;
+    now = tod_hist[cyc];
+    count = 0;
+    @(posedge clk);
+    foreach (patterns[n]) begin
+      for (int a = 0; a < 4; a++) begin
+        for (int b = 0; b < 4; b++) begin
+          for (int c = 0; c < 4; c++) begin
+            if (a == b || a == c || b == c) begin
+              continue;
+            end
+            ranks[0] = a;
+            ranks[1] = b;
+            ranks[2] = c;
+            ranks[3] = 6 - a - b - c;
+            session = slice | ((count % 8) << 2) | ((80 + count / 8) << 5);
+            for (int r = 0; r < 4; r++) begin
+              push(ranks[r], marked_desc(ranks[r], session, patterns[n][r], now,
+                                         -3000 + 20 * count + r));
+              push_idle(ranks[r], 1);
+            end
+            count++;
+          end
+        end
+      end
+    end
+    cycles(2 * count + 40);
+  endtask
+
   task automatic test_sessions();
     start(48'd123, 30'd250000000, 32'h0000_BDA1);
     ready_all(READY_ON, 100);
@@ -1998,8 +2106,22 @@ module mts_tb;
     for (int distance = 1; distance <= 5; distance++) begin
       forwarding_distance(1 | (distance << 2) | ('h25 << 5), distance);
     end
-    second_keys(1);
-    second_keys(2);
+    second_keys(1, 0, 1, 12);
+    second_keys(2, 0, 1, 16);
+
+    // the same for every other pair of pipes
+    begin
+      int row;
+      row = 24;
+      for (int z_pipe = 0; z_pipe < 4; z_pipe++) begin
+        for (int y_pipe = 0; y_pipe < 4; y_pipe++) begin
+          if (y_pipe != z_pipe && !(z_pipe == 0 && y_pipe == 1)) begin
+            second_keys(1 + (z_pipe + y_pipe) % 2, z_pipe, y_pipe, row);
+            row = row + 3;
+          end
+        end
+      end
+    end
 
     // each key FIFO in turn, from its reset state, takes 16 keys and wraps its body exactly
     // once. another pipe sends older keys of the same bank, one a cycle, so it holds the
@@ -2019,6 +2141,13 @@ module mts_tb;
           push(pipe, plain_desc(pipe, same_bank(base, i + 1), 100000 + i));
         end
         cycles(90);
+      end
+    end
+
+    // a key read from each FIFO body against an older key of its session on another pipe
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        body_order(slice, pipe);
       end
     end
 
@@ -2047,6 +2176,10 @@ module mts_tb;
     push(3, desc_for(3, 'h457, 0, 4));
     push(0, desc_for(0, 'h456, 0, 5));
     cycles(40);
+
+    // one session on all four pipes in one group, in every order of the pipes, with drop
+    // markers at some ranks, so that each drop is counted or passed over by each later copy
+    group_orders(3);
 
     // drop markers alone, then a copy; drops of one group on all pipes
     @(posedge clk);
@@ -2459,6 +2592,40 @@ module mts_tb;
       quiesce(700);
       ring_read(2 + s, 1);
       ring_read(2 + s, 0);
+    end
+
+    // selections that differ in bit 2 alone, and rewrites of the selection in force, which
+    // keep the count
+    ring_write(2, 0, 32'h0000_0004);
+    ring_write(3, 0, 32'h0000_0006);
+    ring_write(4, 0, 32'h0100_0004);
+    ring_write(5, 0, 32'h0100_0006);
+    repeat (30) @(posedge ring_clk);
+    for (int s = 0; s < 4; s++) begin
+      sessions.delete();
+      for (int i = 0; i < 8; i++) begin
+        sessions.push_back((rng.below(1024) << 2) | s);
+      end
+      if (regs.ctrl[s][2:1] == 2'd3) begin
+        for (int k = 0; k < 5; k++) begin
+          @(posedge clk);
+          push(2, desc_for(2, same_bank(sessions[0], k), k == 3, 10));
+          push(3, desc_for(3, same_bank(sessions[0], k + 1), 0, 20));
+          push_idle(2, 20);
+          push_idle(3, 20);
+          cycles(30);
+        end
+      end else begin
+        for (int i = 0; i < 40; i++) begin
+          int session;
+          session = sessions[rng.below(8)];
+          push(i % 4, desc_for(i % 4, session, rng.below(3) == 0, 4 * i));
+        end
+      end
+    end
+    quiesce(700);
+    for (int s = 0; s < 4; s++) begin
+      ring_read(2 + s, 1);
     end
 
     // status counts at rest
