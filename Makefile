@@ -11,6 +11,7 @@ include tools/power.mk
 include scripts/checks.mk
 include scripts/reports.mk
 include $(wildcard protocol/*.mk)
+include eco/eco.mk
 
 # sign-off checks, each run in its own folder
 SIGNOFF_JOBS ?= 8
