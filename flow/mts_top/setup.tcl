@@ -35,6 +35,8 @@ set setup_margin 20
 # Just under 0, which ends the repair's padding of ends that meet hold narrowly: on the
 # routed top it took 1,867 buffers and the setup slack of the pipe inputs with them.
 set hold_margin -0.01
+# the final extraction read the pipe inputs 2.5 ps short of a repair to 0
+set final_setup_margin 5
 
 # routing
 set route_adjustment {M2-M7 0.25}

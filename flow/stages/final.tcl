@@ -33,7 +33,11 @@ if {[llength $block_views] > 0} {
     balance_blocks [block_latencies $block_views] BUFx4_ASAP7_75t_L 1
 }
 
-repair_timing -setup -setup_margin 0
+# the exact extraction after routing reads setup a few ps worse than the route's parasitics
+if {![info exists final_setup_margin]} {
+    set final_setup_margin 0
+}
+repair_timing -setup -setup_margin $final_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
