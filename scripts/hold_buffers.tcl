@@ -1,4 +1,4 @@
-# usage: HOLD_DB=6_final.odb HOLD_REPORT=FILE laypnr -exit scripts/hold_buffers.tcl
+# usage: HOLD_DB=6_final.odb HOLD_REPORT=FILE, run in the layout tool
 # Sorts the hold buffers of a layout by the path that they delay: the scan
 # hop into a flop's SI pin, a port of the level, or a functional path, which
 # is named by the module of the cell that launches it.

@@ -24,7 +24,7 @@ UTILIZATION_mts_slice ?= 62
 UTILIZATION_mts_hub ?= 64
 UTILIZATION_TOLERANCE ?= 1.0
 
-.PHONY: reports flat-timing loop-slack ir-sum floorplan-figures ir-sum-selftest floorplan-figures-selftest $(addprefix flat-timing-,$(FLAT_SESSIONS))
+.PHONY: hold-buffers reports flat-timing loop-slack ir-sum floorplan-figures ir-sum-selftest floorplan-figures-selftest $(addprefix flat-timing-,$(FLAT_SESSIONS))
 reports: flat-timing loop-slack ir-sum floorplan-figures
 
 # a session that fails leaves its verdict in its file, and the summary judges all four
@@ -87,3 +87,13 @@ floorplan-figures-selftest:
 	! { $(call floorplan_figures,$(REPORTS_DIR)/floorplan_selftest,$(REPORTS_DIR)/floorplan_selftest/mts_top.def); }
 	grep -q '^FAIL the channel east of u_slice2 ' $(REPORTS_DIR)/floorplan_selftest/floorplan_figures.txt
 	@echo "floorplan-figures-selftest: the channel check failed on the moved slice, as it must"
+
+# hold buffers of each level's final layout, by the path that they delay
+hold-buffers:
+	@mkdir -p $(REPORTS_DIR)
+	@set -e; for level in mts_slice mts_hub mts_top; do \
+		HOLD_DB=$(BUILD_DIR)/$$level/6_final.odb HOLD_REPORT=$(REPORTS_DIR)/hold_buffers_$$level.txt \
+			$(PNR) scripts/hold_buffers.tcl > $(REPORTS_DIR)/hold_buffers_$$level.log 2>&1 \
+			|| { tail -5 $(REPORTS_DIR)/hold_buffers_$$level.log; exit 1; }; \
+		echo "$$level"; cat $(REPORTS_DIR)/hold_buffers_$$level.txt; \
+	done
