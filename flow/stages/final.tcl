@@ -38,6 +38,32 @@ if {![info exists final_setup_margin]} {
     set final_setup_margin 0
 }
 repair_timing -setup -setup_margin $final_setup_margin
+
+# Hold buffers that an earlier stage put on a path that now misses setup are
+# taken out where the path keeps 15 ps of hold slack at every corner beyond
+# the buffer, since the repair does not remove them by itself.
+set spare {}
+foreach path [find_timing_paths -path_delay max -group_path_count 500 -slack_max $final_setup_margin] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set inst [get_property $pin instance]
+        if {$inst eq "" || ![string match hold* [get_full_name $inst]]} {
+            continue
+        }
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        if {[get_property $pin slack_min] > $hold_margin + 15.0} {
+            lappend spare [get_full_name $inst]
+        }
+    }
+}
+set spare [lsort -unique $spare]
+puts "spare hold buffers on late paths: [llength $spare]"
+if {[llength $spare] > 0} {
+    remove_buffers {*}$spare
+    repair_timing -setup -setup_margin $final_setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
