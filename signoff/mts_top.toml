@@ -97,6 +97,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-# feed points on the M9 straps, one for each rail in every 50 um, standing for the chip grid's bumps
-sources.VDD = [["M9", 9.496, 33.480], ["M9", 9.496, 83.480], ["M9", 9.496, 133.480], ["M9", 9.496, 183.480], ["M9", 59.496, 33.480], ["M9", 59.496, 83.480], ["M9", 59.496, 133.480], ["M9", 59.496, 183.480], ["M9", 109.496, 33.480], ["M9", 109.496, 83.480], ["M9", 109.496, 133.480], ["M9", 109.496, 183.480], ["M9", 159.496, 33.480], ["M9", 159.496, 83.480], ["M9", 159.496, 133.480], ["M9", 159.496, 183.480], ["M9", 209.496, 33.480], ["M9", 209.496, 83.480], ["M9", 209.496, 133.480], ["M9", 209.496, 183.480], ["M9", 259.496, 33.480], ["M9", 259.496, 83.480], ["M9", 259.496, 133.480], ["M9", 259.496, 183.480], ["M9", 309.496, 33.480], ["M9", 309.496, 83.480], ["M9", 309.496, 133.480], ["M9", 309.496, 183.480], ["M9", 359.496, 33.480], ["M9", 359.496, 83.480], ["M9", 359.496, 133.480], ["M9", 359.496, 183.480], ["M9", 409.496, 33.480], ["M9", 409.496, 83.480], ["M9", 409.496, 133.480], ["M9", 409.496, 183.480]]
-sources.VSS = [["M9", 6.296, 30.280], ["M9", 6.296, 80.280], ["M9", 6.296, 130.280], ["M9", 6.296, 180.280], ["M9", 56.296, 30.280], ["M9", 56.296, 80.280], ["M9", 56.296, 130.280], ["M9", 56.296, 180.280], ["M9", 106.296, 30.280], ["M9", 106.296, 80.280], ["M9", 106.296, 130.280], ["M9", 106.296, 180.280], ["M9", 156.296, 30.280], ["M9", 156.296, 80.280], ["M9", 156.296, 130.280], ["M9", 156.296, 180.280], ["M9", 206.296, 30.280], ["M9", 206.296, 80.280], ["M9", 206.296, 130.280], ["M9", 206.296, 180.280], ["M9", 256.296, 30.280], ["M9", 256.296, 80.280], ["M9", 256.296, 130.280], ["M9", 256.296, 180.280], ["M9", 306.296, 30.280], ["M9", 306.296, 80.280], ["M9", 306.296, 130.280], ["M9", 306.296, 180.280], ["M9", 356.296, 30.280], ["M9", 356.296, 80.280], ["M9", 356.296, 130.280], ["M9", 356.296, 180.280], ["M9", 406.296, 30.280], ["M9", 406.296, 80.280], ["M9", 406.296, 130.280], ["M9", 406.296, 180.280]]
+# feed points: the straps under each 16 um bump of a 50 um grid per rail, every 4 um, written by
+# the flow's drop estimate (flow/stages/ir.tcl) into build/mts_top/6_final_ir.txt
+sources.VDD = [["M9", 23.046, 19.000], ["M9", 23.046, 23.000], ["M9", 23.046, 27.000], ["M9", 23.046, 31.000], ["M9", 23.046, 69.000], ["M9", 23.046, 73.000], ["M9", 23.046, 77.000], ["M9", 23.046, 81.000], ["M9", 23.046, 119.000], ["M9", 23.046, 123.000], ["M9", 23.046, 127.000], ["M9", 23.046, 131.000], ["M9", 23.046, 169.000], ["M9", 23.046, 173.000], ["M9", 23.046, 177.000], ["M9", 23.046, 181.000], ["M9", 73.046, 19.000], ["M9", 73.046, 23.000], ["M9", 73.046, 27.000], ["M9", 73.046, 31.000], ["M9", 73.046, 69.000], ["M9", 73.046, 73.000], ["M9", 73.046, 77.000], ["M9", 73.046, 81.000], ["M9", 73.046, 119.000], ["M9", 73.046, 123.000], ["M9", 73.046, 127.000], ["M9", 73.046, 131.000], ["M9", 73.046, 169.000], ["M9", 73.046, 173.000], ["M9", 73.046, 177.000], ["M9", 73.046, 181.000], ["M9", 123.046, 19.000], ["M9", 123.046, 23.000], ["M9", 123.046, 27.000], ["M9", 123.046, 31.000], ["M9", 123.046, 69.000], ["M9", 123.046, 73.000], ["M9", 123.046, 77.000], ["M9", 123.046, 81.000], ["M9", 123.046, 119.000], ["M9", 123.046, 123.000], ["M9", 123.046, 127.000], ["M9", 123.046, 131.000], ["M9", 123.046, 169.000], ["M9", 123.046, 173.000], ["M9", 123.046, 177.000], ["M9", 123.046, 181.000], ["M9", 173.046, 19.000], ["M9", 173.046, 23.000], ["M9", 173.046, 27.000], ["M9", 173.046, 31.000], ["M9", 173.046, 69.000], ["M9", 173.046, 73.000], ["M9", 173.046, 77.000], ["M9", 173.046, 81.000], ["M9", 173.046, 119.000], ["M9", 173.046, 123.000], ["M9", 173.046, 127.000], ["M9", 173.046, 131.000], ["M9", 173.046, 169.000], ["M9", 173.046, 173.000], ["M9", 173.046, 177.000], ["M9", 173.046, 181.000], ["M9", 223.046, 19.000], ["M9", 223.046, 23.000], ["M9", 223.046, 27.000], ["M9", 223.046, 31.000], ["M9", 223.046, 69.000], ["M9", 223.046, 73.000], ["M9", 223.046, 77.000], ["M9", 223.046, 81.000], ["M9", 223.046, 119.000], ["M9", 223.046, 123.000], ["M9", 223.046, 127.000], ["M9", 223.046, 131.000], ["M9", 223.046, 169.000], ["M9", 223.046, 173.000], ["M9", 223.046, 177.000], ["M9", 223.046, 181.000], ["M9", 273.046, 19.000], ["M9", 273.046, 23.000], ["M9", 273.046, 27.000], ["M9", 273.046, 31.000], ["M9", 273.046, 69.000], ["M9", 273.046, 73.000], ["M9", 273.046, 77.000], ["M9", 273.046, 81.000], ["M9", 273.046, 119.000], ["M9", 273.046, 123.000], ["M9", 273.046, 127.000], ["M9", 273.046, 131.000], ["M9", 273.046, 169.000], ["M9", 273.046, 173.000], ["M9", 273.046, 177.000], ["M9", 273.046, 181.000], ["M9", 323.046, 19.000], ["M9", 323.046, 23.000], ["M9", 323.046, 27.000], ["M9", 323.046, 31.000], ["M9", 323.046, 69.000], ["M9", 323.046, 73.000], ["M9", 323.046, 77.000], ["M9", 323.046, 81.000], ["M9", 323.046, 119.000], ["M9", 323.046, 123.000], ["M9", 323.046, 127.000], ["M9", 323.046, 131.000], ["M9", 323.046, 169.000], ["M9", 323.046, 173.000], ["M9", 323.046, 177.000], ["M9", 323.046, 181.000], ["M9", 373.046, 19.000], ["M9", 373.046, 23.000], ["M9", 373.046, 27.000], ["M9", 373.046, 31.000], ["M9", 373.046, 69.000], ["M9", 373.046, 73.000], ["M9", 373.046, 77.000], ["M9", 373.046, 81.000], ["M9", 373.046, 119.000], ["M9", 373.046, 123.000], ["M9", 373.046, 127.000], ["M9", 373.046, 131.000], ["M9", 373.046, 169.000], ["M9", 373.046, 173.000], ["M9", 373.046, 177.000], ["M9", 373.046, 181.000]]
+sources.VSS = [["M9", 4.296, 19.000], ["M9", 4.296, 23.000], ["M9", 4.296, 27.000], ["M9", 4.296, 31.000], ["M9", 4.296, 69.000], ["M9", 4.296, 73.000], ["M9", 4.296, 77.000], ["M9", 4.296, 81.000], ["M9", 4.296, 119.000], ["M9", 4.296, 123.000], ["M9", 4.296, 127.000], ["M9", 4.296, 131.000], ["M9", 4.296, 169.000], ["M9", 4.296, 173.000], ["M9", 4.296, 177.000], ["M9", 4.296, 181.000], ["M9", 54.296, 19.000], ["M9", 54.296, 23.000], ["M9", 54.296, 27.000], ["M9", 54.296, 31.000], ["M9", 54.296, 69.000], ["M9", 54.296, 73.000], ["M9", 54.296, 77.000], ["M9", 54.296, 81.000], ["M9", 54.296, 119.000], ["M9", 54.296, 123.000], ["M9", 54.296, 127.000], ["M9", 54.296, 131.000], ["M9", 54.296, 169.000], ["M9", 54.296, 173.000], ["M9", 54.296, 177.000], ["M9", 54.296, 181.000], ["M9", 104.296, 19.000], ["M9", 104.296, 23.000], ["M9", 104.296, 27.000], ["M9", 104.296, 31.000], ["M9", 104.296, 69.000], ["M9", 104.296, 73.000], ["M9", 104.296, 77.000], ["M9", 104.296, 81.000], ["M9", 104.296, 119.000], ["M9", 104.296, 123.000], ["M9", 104.296, 127.000], ["M9", 104.296, 131.000], ["M9", 104.296, 169.000], ["M9", 104.296, 173.000], ["M9", 104.296, 177.000], ["M9", 104.296, 181.000], ["M9", 154.296, 19.000], ["M9", 154.296, 23.000], ["M9", 154.296, 27.000], ["M9", 154.296, 31.000], ["M9", 154.296, 69.000], ["M9", 154.296, 73.000], ["M9", 154.296, 77.000], ["M9", 154.296, 81.000], ["M9", 154.296, 119.000], ["M9", 154.296, 123.000], ["M9", 154.296, 127.000], ["M9", 154.296, 131.000], ["M9", 154.296, 169.000], ["M9", 154.296, 173.000], ["M9", 154.296, 177.000], ["M9", 154.296, 181.000], ["M9", 204.296, 19.000], ["M9", 204.296, 23.000], ["M9", 204.296, 27.000], ["M9", 204.296, 31.000], ["M9", 204.296, 69.000], ["M9", 204.296, 73.000], ["M9", 204.296, 77.000], ["M9", 204.296, 81.000], ["M9", 204.296, 119.000], ["M9", 204.296, 123.000], ["M9", 204.296, 127.000], ["M9", 204.296, 131.000], ["M9", 204.296, 169.000], ["M9", 204.296, 173.000], ["M9", 204.296, 177.000], ["M9", 204.296, 181.000], ["M9", 254.296, 19.000], ["M9", 254.296, 23.000], ["M9", 254.296, 27.000], ["M9", 254.296, 31.000], ["M9", 254.296, 69.000], ["M9", 254.296, 73.000], ["M9", 254.296, 77.000], ["M9", 254.296, 81.000], ["M9", 254.296, 119.000], ["M9", 254.296, 123.000], ["M9", 254.296, 127.000], ["M9", 254.296, 131.000], ["M9", 254.296, 169.000], ["M9", 254.296, 173.000], ["M9", 254.296, 177.000], ["M9", 254.296, 181.000], ["M9", 304.296, 19.000], ["M9", 304.296, 23.000], ["M9", 304.296, 27.000], ["M9", 304.296, 31.000], ["M9", 304.296, 69.000], ["M9", 304.296, 73.000], ["M9", 304.296, 77.000], ["M9", 304.296, 81.000], ["M9", 304.296, 119.000], ["M9", 304.296, 123.000], ["M9", 304.296, 127.000], ["M9", 304.296, 131.000], ["M9", 304.296, 169.000], ["M9", 304.296, 173.000], ["M9", 304.296, 177.000], ["M9", 304.296, 181.000], ["M9", 354.296, 19.000], ["M9", 354.296, 23.000], ["M9", 354.296, 27.000], ["M9", 354.296, 31.000], ["M9", 354.296, 69.000], ["M9", 354.296, 73.000], ["M9", 354.296, 77.000], ["M9", 354.296, 81.000], ["M9", 354.296, 119.000], ["M9", 354.296, 123.000], ["M9", 354.296, 127.000], ["M9", 354.296, 131.000], ["M9", 354.296, 169.000], ["M9", 354.296, 173.000], ["M9", 354.296, 177.000], ["M9", 354.296, 181.000], ["M9", 404.296, 19.000], ["M9", 404.296, 23.000], ["M9", 404.296, 27.000], ["M9", 404.296, 31.000], ["M9", 404.296, 69.000], ["M9", 404.296, 73.000], ["M9", 404.296, 77.000], ["M9", 404.296, 81.000], ["M9", 404.296, 119.000], ["M9", 404.296, 123.000], ["M9", 404.296, 127.000], ["M9", 404.296, 131.000], ["M9", 404.296, 169.000], ["M9", 404.296, 173.000], ["M9", 404.296, 177.000], ["M9", 404.296, 181.000]]
