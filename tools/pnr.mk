@@ -141,10 +141,13 @@ $(BUILD_DIR)/$(1)/6_final.gds: $(BUILD_DIR)/$(1)/6_final.def $(BUILD_DIR)/$(1)/k
 		-rd seal_file= -rd out_file=$$@ -rd tech_file=$(BUILD_DIR)/$(1)/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/$(1)/6_final_gds.log 2>&1
 
-# static drop estimate of the final layout; the top takes each partition's estimated power
-$(BUILD_DIR)/$(1)/6_final_ir.txt: $(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/6_final.spef flow/stages/ir.tcl \
+# static drop estimate of the final layout; the top takes each partition's estimated power.
+# It runs in openroad on the DEF: laypnr's drop analysis took a partition's current at fewer
+# points than the sign-off's, and read the hub's supply pins at 11.7 mV where sign-off read 4.4.
+$(BUILD_DIR)/$(1)/6_final_ir.txt: $(BUILD_DIR)/$(1)/6_final.def $(BUILD_DIR)/$(1)/6_final.spef flow/stages/ir.tcl \
 		$(foreach block,$(BLOCKS_$(1)),$(BUILD_DIR)/$(block)/6_final_ir.txt)
-	$$(call stage,$(1),6_final_ir,ir)
+	BUILD_DIR=$(BUILD_DIR) DESIGN=$(1) SDC=$(SDC_$(1)) \
+		$(EXTRACT) flow/stages/ir.tcl > $(BUILD_DIR)/$(1)/6_final_ir.log 2>&1
 
 # timing views, one session a corner, from the final layout, its extracted parasitics and
 # constraints without the input drivers
