@@ -14,7 +14,7 @@ counter and the bank initialization counter get gates of their own; no enable en
 loop. The flow hangs each macro's gates beside its clock pins, fed by a buffer three levels
 above the register leaves (runs/L4-07-hold-buffers.rst).
 
-``make idle-power`` on the final layouts of commit c49f0ea (TT, extracted parasitics):
+``make idle-power`` on the final layouts of commit 5e6d866 (TT, extracted parasitics):
 
 .. code-block:: text
 
@@ -37,7 +37,7 @@ above the register leaves (runs/L4-07-hold-buffers.rst).
      - 5.316 / 31.885
      - 2.065 / 7.979
      - 16.9%
-   * - c49f0ea, macros and slice registers gated
+   * - 5e6d866, macros and slice registers gated
      - 0.533 / 7.930
      - 4.962 / 31.290
      - 2.262 / 8.345

@@ -90,7 +90,7 @@ branches is the next step and was not tried.
      - 667
      - 490
 
-"Now" is the final layouts of commit c49f0ea. A buffer whose path ends at pins of two classes is
+"Now" is the final layouts of commit 5e6d866. A buffer whose path ends at pins of two classes is
 counted once, under the SRAM inputs if any end is a macro pin. The slice and
 the top lost 34% and 27% of their hold buffers and the hub gained 30%, all of it on the result
 inputs that the flat hold budget asks for. The hold buffers' own share of the idle power was not

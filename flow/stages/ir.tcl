@@ -6,7 +6,8 @@ set out $::env(BUILD_DIR)/$design
 set ::env(SIGNOFF_MODE) func
 
 read_libraries tt
-read_db $out/6_final.odb
+read_physical
+read_def $out/6_final.def
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -60,7 +61,7 @@ puts $results [format "power_mw %.3f" $power_mw]
 # the libraries' TT corner is at 0.7 V
 set supply 0.7
 
-# A partition is fed at its M6 pins by the top. The top is fed by bumps of
+# A partition is fed over its M6 straps. The top is fed by bumps of
 # 16 um on a 50 um grid for each rail, the ground's shifted by half a pitch in
 # x; under each bump the rail's M9 straps take points every 4 um.
 set bump_pitch 50.0
@@ -74,7 +75,7 @@ foreach net {VDD VSS} {
         foreach swire [[$block findNet $net] getSWires] {
             foreach box [$swire getWires] {
                 if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-                    lappend straps [list [ord::dbu_to_microns [$box xCenter]] \
+                    lappend straps [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                         [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
                 }
             }
@@ -107,12 +108,24 @@ foreach net {VDD VSS} {
         puts $results "sources.$net = \[[join $points {, }]\]"
         set options [list -vsrc $out/6_final_${net}_sources.txt]
     } else {
-        set options -fed_at_ports
+        set options {-source_type STRAPS}
     }
-    with_output_to_variable text {analyze_power_grid -net $net {*}$options -voltage_file $out/6_final_${net}_voltage.csv}
-    puts $text
-    if {![regexp {Worstcase IR drop:\s*(\S+)} $text -> drop]} {
-        error "no drop reported for $net"
+    analyze_power_grid -net $net {*}$options -voltage_file $out/6_final_${net}_voltage.csv
+
+    # the worst drop, from every instance pin of the voltage file
+    set file [open $out/6_final_${net}_voltage.csv]
+    gets $file
+    set drop ""
+    while {[gets $file line] >= 0} {
+        set volts [lindex [split $line ,] end]
+        set pin_drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
+        if {$drop eq "" || $pin_drop > $drop} {
+            set drop $pin_drop
+        }
+    }
+    close $file
+    if {$drop eq ""} {
+        error "no voltage written for $net"
     }
     puts $results [format "drop_%s_mv %.2f" $net [expr {$drop * 1e3}]]
     puts $results [format "drop_%s_pct %.3f" $net [expr {100.0 * $drop / $supply}]]
