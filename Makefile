@@ -12,6 +12,7 @@ include scripts/checks.mk
 include scripts/reports.mk
 include $(wildcard protocol/*.mk)
 include eco/eco.mk
+include tools/eco.mk
 
 # sign-off checks, each run in its own folder
 SIGNOFF_JOBS ?= 8

@@ -1,0 +1,40 @@
+# functional eco on the slice's final layout with laypnr; synthesis of the eco tree with gatesyn,
+# extraction with openroad and the GDS merge with KLayout, as for the base
+
+ECO_BUILD := $(abspath $(BUILD_DIR))/eco/build
+ECO_NETLIST := $(ECO_BUILD)/mts_slice/synth/mts_slice.v
+ECO_LEVEL := $(BUILD_DIR)/mts_slice_eco
+
+.PHONY: eco-synth-slice eco-slice
+eco-synth-slice: $(ECO_NETLIST)
+eco-slice: $(ECO_LEVEL)/6_final.gds
+
+# the eco tree's own synthesis include, so that the patched slice is synthesized as the base is
+$(ECO_NETLIST): eco-tree
+	$(MAKE) --no-print-directory -C $(ECO_TREE) -f tools/synth.mk BUILD_DIR=$(ECO_BUILD) SYNTH_THREADS=$(SYNTH_THREADS) synth-slice
+
+$(ECO_LEVEL)/6_final.key: pnr-always $(ECO_NETLIST) $(BUILD_DIR)/mts_slice/6_final.key $(SDC_mts_slice) $(PNR_COMMON) \
+		flow/stages/eco.tcl flow/mts_slice/setup.tcl scripts/eco_cones.py
+	$(call content_key)
+
+$(ECO_LEVEL)/6_final.odb: $(ECO_LEVEL)/6_final.key $(BUILD_DIR)/mts_slice/6_final.odb $(BUILD_DIR)/mts_slice/6_final.spef
+	BUILD_DIR=$(BUILD_DIR) PNR_HOOKS=$(PNR_HOOKS) DESIGN=mts_slice_eco BASE=mts_slice \
+		BASE_NETLIST=$(NETLIST_mts_slice) NETLIST=$(ECO_NETLIST) SDC=$(SDC_mts_slice) \
+		$(PNR) flow/stages/eco.tcl > $(ECO_LEVEL)/6_final.log 2>&1 || { tail -20 $(ECO_LEVEL)/6_final.log; exit 1; }
+
+$(ECO_LEVEL)/6_final.def: $(ECO_LEVEL)/6_final.odb
+	@true
+
+$(ECO_LEVEL)/6_final.spef: $(ECO_LEVEL)/6_final.odb flow/stages/extract.tcl
+	BUILD_DIR=$(BUILD_DIR) DESIGN=mts_slice DEF=$(ECO_LEVEL)/6_final.def SPEF=$@ \
+		$(EXTRACT) flow/stages/extract.tcl > $(ECO_LEVEL)/6_final_extract.log 2>&1
+
+$(ECO_LEVEL)/klayout.lyt: $(KLAYOUT_TEMPLATE)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(KLAYOUT_LEFS) $(foreach macro,$(MACROS_mts_slice),$(ASAP7)/lef/$(macro).lef) \
+		--reference-dir $(realpath $(ECO_LEVEL))
+
+$(ECO_LEVEL)/6_final.gds: $(ECO_LEVEL)/6_final.def $(ECO_LEVEL)/6_final.spef $(ECO_LEVEL)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=mts_slice -rd in_def=$(realpath $<) \
+		-rd in_files="$(KLAYOUT_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_LEVEL)/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(ECO_LEVEL)/6_final_gds.log 2>&1
