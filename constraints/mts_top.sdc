@@ -54,6 +54,13 @@ set tod_inputs [get_ports {tod_load tod_sec* tod_ns* tod_incr*}]
 set_input_delay {*}$core -max 370 $tod_inputs
 set_input_delay {*}$core -min 0 $tod_inputs
 
+# In the flat design the budgets count from the mean clock arrival of every register, the
+# partitions' too, and the time-of-day inputs read 11 ps short of hold at FF against it where
+# the top's own run met them; the flow pads them against 15 ps less, and the sign-off keeps 0.
+if {$mode eq "flow"} {
+    set_input_delay {*}$core -min -15 $tod_inputs
+}
+
 # the hub ties each header's ts_ns[31:30], pipe number and reserved bits; a timing view has
 # no arc for a tied output, so the tie is restated on the hub's pins
 set tied_zero {}
