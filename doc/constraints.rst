@@ -140,9 +140,12 @@ Ring ports (hub and slice)
    between them 822 ps. The top's ``ring_out`` comes from slice 3 and leaves 800 ps for the top's
    wire against the top's budget of 3600 ps.
 
-   Flat timing read the top's ``ring_in`` paths 1.5 ps short of hold at FF where the top's own
-   run met them, so the layout flow pads them against a minimum input delay of -5 ps. The
-   sign-off's modes keep the specification's 0.
+Top inputs in the flat design
+   The flat design counts the top's port budgets from the mean clock arrival of every register,
+   the partitions' included, which the top's own run cannot see. Flat timing at FF read the
+   top's ``ring_in`` paths 1.5 ps and its time-of-day inputs 11 ps short of hold where the top's
+   own run met them, so the layout flow pads them against minimum input delays of -5 ps and
+   -15 ps. The sign-off's modes keep the specification's 0.
 
 Scan ports (hub and slice)
    In the ``shift`` mode the top's wire between a scan port and a partition's pin is allowed
