@@ -18,10 +18,9 @@ pins. The slice took 1,482 with the buffer one level up, 833 with it three level
 The hub's result-data inputs rose from 1,132 to 5,352. Their minimum input delay is now -20 ps
 in place of 20 ps (runs/L4-03-flat-timing.rst), which the flat design needs, and the hub pads
 each of its 1,024 result bits by about four buffers more. The pipe inputs rose from 1,538 to
-2,137; the cause was not analysed. The scan hops (about 2,000 in the hub) stay: the chains are
-stitched by location before the tree is built, and a hop between a queue row behind two gates
-and a register on the free tree needs about 30 ps. Stitching each chain along the clock tree's
-branches is the next step and was not tried.
+2,137; the cause was not analysed. The scan hops (about 2,000 in the hub) stay. The chains are
+already stitched again by clock leaf after the tree (run L3-01), so most hops lie inside one
+leaf; why those hops still need padding at FF in the shift mode was not analysed in this round.
 
 .. list-table:: Hold buffers by class, final layouts
    :header-rows: 1

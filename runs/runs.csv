@@ -57,3 +57,13 @@ L4-01,2026-12-22,mts_top,final,,,,,,2149,lock bench placement goals pass; die 87
 L4-06,2026-12-22,mts_top,bench,,,,,,,mutants 29 of 30 and 17 of 20 before and after; survivors 27 90 94 99 then 5 27 90 95 100; 5 caught by a later bench change not run through sign-off
 L4-06,2026-12-22,mts_slice,bench,,,,,,,mutants 27 of 30 and 16 of 20 before; 30 of 30 and 17 of 20 after; 95 103 105 left
 L4-06,2026-12-22,mts_hub,bench,,,,,,,mutants 26 of 30 and 19 of 20 before; 26 of 30 and 20 of 20 after; 10 14 25 28 left
+L4-02,2026-12-22,mts_top,final,,,,,,,static drop 13.8%/12.5% -> 1.95%/1.76% (sign-off ir with earlier partition powers) after supply pins in pieces, M9 2 um every 12.5 um and bump feed points; flow estimate on the sign-off's solver 2.64%/1.99%
+L4-03,2026-12-22,mts_top,final,10.8,,0.0,,,,flat timing: func FF hold -14.7 -> -11.0 (spine budgets) -> 0.0 (+0.047 worst end; time-of-day inputs padded); func SS setup +10.8
+L4-04,2026-12-22,mts_top,final,,,,,,,idle power 16.9% -> 13.1% after SRAM clocks and slice registers were gated
+L4-05,2026-12-22,mts_hub,final,,,,,,,final netlists proved at every level: both clocks tick through the reset; the hub's copied gates folded in two steps
+L4-07,2026-12-22,mts_slice,final,26.6,0.0,11.5,,0,,hold buffers 1523 -> 999; SRAM inputs 1210 -> 447 with the gated macros' buffers three levels up
+L4-07,2026-12-22,mts_hub,final,25.6,0.0,10.6,,0,,hold buffers 8243 -> 10695; SRAM inputs 2566 -> 33; result inputs 1132 -> 5352 under the flat hold budget
+L4-07,2026-12-22,mts_top,final,4.5,0.0,2.8,,0,,hold buffers 667 -> 490; two spare hold buffers on the pipe inputs removed by the final stage
+S2,2026-12-22,mts_slice,signoff,27.7,,11.7,,0,3575,whole sign-off of 5e6d866: all checks pass but record (figures moved); power 28.5 mW; ir 0.47%/0.48%; loop slack +49.5
+S2,2026-12-22,mts_top,signoff,5.8,,2.9,,,,lock power ir slack clocks electrical corners pass on 6b19f75; ir 1.23%/0.87% with the partitions' new powers; whole run not made
+ECO-1,2026-12-22,mts_slice_eco,final,27.2,,11.7,,0,,ECO stage on the base of 5e6d866: 106 added, 15 removed, 4 moved, 18 resized; loop slack +49.5 -> +44.7; lock frozen placement routing slack goals pass

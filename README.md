@@ -10,35 +10,42 @@ top, with 40 SRAM macros.
 ![mts_top after routing](runs/mts_top_final.png)
 
 **Status: not signed off.** Every level is synthesized, placed, routed and streamed to GDS at
-full size, and the sign-off command has run whole on every level: SIGNOFF PASS for `mts_slice`
-and `mts_hub`; the top passes 28 checks and fails only its static-drop check (13.8% against 3%). The RTL is frozen. What is
-still open is listed at the end and in `signoff/pending`.
+full size. In this round (commits 6953b82 to 6b19f75) the top's static drop, the flat hold, the
+idle power, the partitions' drop shares and the final netlists' equivalence were closed at their
+causes. The whole sign-off ran on the slice and the hub: every check passes but `record`, whose
+figures (power, cells, wire length) moved with this round's changes and are to be recorded after
+one clean `make signoff` that passes. The top's whole sign-off was not run in this round; its
+timing, clock, electrical, power and drop checks pass on its final layout. The RTL is frozen. The
+functional ECO has its rule, review, RTL, bench runs and layout stage. What is still open is
+listed at the end and in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs recorded in `runs/S1-signoff.rst` unless the last
-column names another run.
+The last column names the run of each figure. "Whole sign-off" is the sign-off command's whole
+run on the final layouts of commit 5e6d866 (slice and hub); "top checks" is its lock, power,
+drop, slack, clock, electrical and corner checks on the top's final layout of commit 6b19f75,
+with each partition at the power of its whole run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 22 ps | setup slack >= 0 | slice +27.6, hub +46.6, top +9.8 ps | sign-off `slack` |
-| Hold at FF, 8 ps | hold slack >= 0 | slice +11.7, hub +10.8, top +5.4 ps | sign-off `slack` |
-| Flat timing across the hierarchy | >= 0 in both modes at SS and FF | func SS setup +4.2, func FF hold **-14.7**, shift SS setup +386.9, shift FF hold +5.3 ps | `make flat-timing` on the runs of runs/S1-signoff.rst |
-| Assign loop in one cycle, no exception | setup slack >= 0 | +31.3 ps | `make loop-slack` on the slice's sign-off run |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 22 ps | setup slack >= 0 | slice +27.7, hub +25.6 (flow), top +5.8 ps | whole sign-off `slack`; hub: flow's final stage; top checks |
+| Hold at FF, 8 ps | hold slack >= 0 | slice +11.7, hub +10.6 (flow), top +2.9 ps | as above |
+| Flat timing across the hierarchy | >= 0 in both modes at SS and FF | func SS setup +10.8, hold +15.5; func FF hold 0.0 (+0.047 worst end); shift passes | `make flat-timing`, runs/L4-03-flat-timing.rst |
+| Assign loop in one cycle, no exception | setup slack >= 0 | +49.5 ps | `make loop-slack` on the slice's whole sign-off |
 | Throughput, random sessions | >= 3.9 copies per cycle | 4.0 | bench `test=workload` |
 | Throughput, no bank conflict | >= 3.99 copies per cycle | 4.0 | bench `test=peak` |
 | Latency, descriptor to header | <= 24 cycles | 17 | bench `test=peak` |
-| SLVT share per level | <= 32% | slice 8.6%, hub 1.4%, top 1.8% | `make slvt-share` on the layouts of runs/L2-06 |
-| Idle standard-cell power, TT | <= 15% of workload | **16.9%** | `make idle-power`, runs/P1-idle-power.rst |
-| Scan chains | <= 1,000 flops (950 planned), one domain each | longest 917; all 74 chains shift | `make chain-lengths`, `make scan-shift` |
+| SLVT share per level | <= 32% | see the CI run's `slvt-share` | `make slvt-share` |
+| Idle standard-cell power, TT | <= 15% of workload | 13.1% | `make idle-power`, runs/L4-04-idle-power.rst |
+| Scan chains | <= 1,000 flops (950 planned), one domain each | see the CI run's `chain-lengths` and `scan-shift` | `make chain-lengths`, `make scan-shift` |
 | Starting utilization | slice 62%, hub 64% | slice 62.1%, hub 64.0% | doc/floorplan.rst |
 | Plain channels between slices | <= 12 um | 10.78 to 10.83 um | doc/floorplan.rst |
-| Die | about 2:1 | 416.232 x 209.52 um (1.99:1) | doc/floorplan.rst |
-| Static IR drop per rail | <= 3% summed over the levels (2% top, 1% a partition) | slice 1.10%, hub 1.02%, top **13.8%** (VDD) | sign-off `ir` |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off `mutants` (bench run of commit bfee330) |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.6% of branches | sign-off `coverage` |
-| Equivalence, final netlist to RTL | proved | slice proved; the hub's and the top's left undecided, their clock gates being copied to the leaves (the sign-off's `equiv` and `rtl` pass on both) | `make equiv-final-LEVEL` |
-| DRC, LVS | no class of error beyond a stock block's | clean on the slice and the hub; clean on the top | sign-off `drc`, `lvs` |
+| Die | about 2:1 | 416.232 x 209.52 um (1.99:1) | sign-off `goals`, runs/L4-01-outline-goals.rst |
+| Static IR drop per rail | <= 3% summed over the levels (2% top, 1% a partition) | top 1.23% / 0.87%, hub 0.76% / 0.81%, slice 0.47% / 0.48% (VDD / VSS) | top checks; whole sign-off `ir`; runs/L4-02-static-drop.rst |
+| Mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 17 of 20, hub 26 of 30 and 20 of 20, top 29 of 30 and 17 of 20 | runs/L4-06-mutants.rst |
+| Coverage | 90% of lines and branches | slice 99.1% of lines, 97.8% of branches | whole sign-off `coverage` |
+| Equivalence, final netlist to RTL | proved | proved at every level, the hub's in two steps | `make equiv-final-LEVEL`, runs/L4-05-final-equivalence.rst |
+| DRC, LVS | no class of error beyond a stock block's | clean on the slice and the hub; the top's not run in this round | whole sign-off `drc`, `lvs` |
 
 ## Sizes
 
@@ -109,18 +116,43 @@ Yosys, Verilator and KLayout are used as installed.
 | `scripts/` | the project's own checks |
 | `tools/` | make includes and scripts of the implementation tools |
 
+## Functional ECO
+
+With `CTRL` bit 0 (`DROP_NUMBERING`) set, a drop marker also takes a sequence number. The base
+ships without it. Everything that changes the base is a patch in `eco/`, which `make eco-tree`
+applies to a copy of the checkout in `build/eco/tree`: the rule in the specification and the
+interface, the reference model, the design review of the change (seven findings, each with its
+fix and the bench run that covers it), the RTL (one flop and the S3 sequence term) and six bench
+runs (`make eco-bench-sim` in the tree). With the bit clear the patched RTL matches the first RTL
+release over every bench run; the six ECO runs pass on the patched RTL and fail on the base's.
+
+`make eco-slice` runs the ECO on the slice's routed base (`flow/stages/eco.tcl`). On the base of
+commit 5e6d866 it found 10 changed registers and the new flop, and:
+
+| Figure | Result |
+|---|---|
+| Cells added, removed, moved, resized | 106, 15, 4, 18 (110 added or moved, limit 250) |
+| New flop | `u_control.drop_numbering`, a scan flop on the clock leaf of `u_control.event_select[0]`, chain 1 from 785 to 786 flops |
+| Loop slack at SS, sign-off parasitics | +49.5 ps before, +44.7 ps after |
+| Setup / hold, func mode | SS +27.2 ps, FF hold +11.7 ps |
+
+`signoff/mts_slice_eco.toml` holds the frozen table against the base's final DEF and the goal on
+cells added and moved; its lock, frozen, placement, routing, slack and goal checks pass on that
+run. Not yet done: the ECO slice's whole sign-off and its equivalence with the patched RTL (two
+runs ended undecided), the ECO top's configuration and run, the own checks on the ECO revision,
+and the hand-off views.
+
 ## Open items
 
 Each stands in `signoff/pending` with its figure.
 
-- The top's static drop is 13.8% on `VDD` and 12.5% on `VSS`, worst inside the hub, which reaches
-  the top's M8 and M9 only through its M6 pins; the partitions' drops (1.10%, 1.02%) are a little
-  over their 1% shares.
-- Flat timing across the hierarchy misses hold at FF by 14.7 ps into the hub's result queues and
-  by 1.5 ps into the top's ring node; each level alone passes.
-- Idle power is 16.9% of the workload's against 15%: the SRAM clocks, the time-of-day counter and
-  the top's clock delay chains run in idle.
-- The hub's and the top's final netlists are left undecided by the equivalence tool; the sign-off's own
-  comparisons pass on it.
-- The plan's cell estimates are off, as the sizes above state, and the functional ECO is not
-  started.
+- The top's whole sign-off has not run on this round's layouts, and the slice's and hub's whole
+  runs fail only `record`, since their figures moved (slice power 28.5 mW against 79.8 mW
+  recorded, after the SRAM clocks were gated).
+- Flat hold at FF passes with nothing to spare (+0.047 ps, into the top's K registers from the
+  hub's key outputs).
+- The hub's hold buffers rose from 8,243 to 10,695: the result inputs now carry the flat hold
+  budget, while the SRAM inputs' class fell from 2,566 to 33 (runs/L4-07-hold-buffers.rst). The
+  hub's scan hops (about 2,000) and pipe inputs (2,137) were not analysed in this round.
+- The plan's cell estimates are off, as the sizes above state.
+- The functional ECO's remaining steps, above.
