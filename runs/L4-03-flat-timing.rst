@@ -53,8 +53,8 @@ because the flat design counts their budgets from the mean of every register.
      - +15.5
      - +179.0
      - 0.0 (+0.047 into ``u_spine_hub.g_key[3]``)
-     - see below
-     - see below
+     - +377.6
+     - +11.4
 
 The partitions' runs are the whole sign-off runs of their final layouts (identical in all three
 rows after ad2f0db); the top's is a parasitics-only sign-off run of its final layout. Flat hold at
