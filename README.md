@@ -51,10 +51,13 @@ with each partition at the power of its whole run.
 
 | Level | Planned cells | Synthesized cells | Flops | Corrected plan |
 |---|---|---|---|---|
-| `mts_hub` | 55,000 | 72,936 | 36,172 | 73,000 |
-| `mts_slice`, `LANES` = 4 | 62,000 | 19,989 | 4,712 | 20,000 |
+| `mts_hub` | 55,000 | 73,584 | 36,172 | 73,000 |
+| `mts_slice`, `LANES` = 4 | 62,000 | 20,717 | 4,836 | 21,000 |
 | `mts_slice`, `LANES` = 2 | | 16,227 | 3,952 | |
-| `mts_top`, own cells | 25,000 | 8,139 | 3,583 | 8,000 |
+| `mts_top`, own cells | 25,000 | 8,137 | 3,583 | 8,000 |
+
+The synthesized counts are those of the build of commit 5e6d866, after the clock gates of this
+round (the `LANES` = 2 row is from the first RTL freeze and was not run again).
 
 `LANES` is 4, the highest value, which brings the slice nearest its planned size. The plan's cell
 estimates do not hold for this design: the slice is about a third of its estimate, because its
