@@ -12,24 +12,27 @@ top, with 40 SRAM macros.
 **Status: not signed off.** Every level is synthesized, placed, routed and streamed to GDS at
 full size. In this round (commits 6953b82 to 6b19f75) the top's static drop, the flat hold, the
 idle power, the partitions' drop shares and the final netlists' equivalence were closed at their
-causes. The whole sign-off ran on the slice and the hub: every check passes but `record`, whose
-figures (power, cells, wire length) moved with this round's changes and are to be recorded after
-one clean `make signoff` that passes. The top's whole sign-off was not run in this round; its
-timing, clock, electrical, power and drop checks pass on its final layout. The RTL is frozen. The
-functional ECO has its rule, review, RTL, bench runs and layout stage. What is still open is
-listed at the end and in `signoff/pending`.
+causes. The whole sign-off ran on the slice and the hub. Every check of the slice passes but
+`record`, whose figures (power, cells, wire length) moved with this round's changes and are to be
+recorded after one clean `make signoff` that passes. The hub fails `record` in the same way, and
+its timing audit (`clocks`, `sdc`, `constrained`, `exceptions`) did not finish within its time-out
+while other runs shared the machine; its other 24 checks pass. The top's whole sign-off was not
+run in this round; its timing, clock, electrical, power and drop checks pass on its final layout.
+The RTL is frozen. The functional ECO has its rule, review, RTL, bench runs and layout stage.
+What is still open is listed at the end and in `signoff/pending`.
 
 ## Targets and results
 
 The last column names the run of each figure. "Whole sign-off" is the sign-off command's whole
 run on the final layouts of commit 5e6d866 (slice and hub); "top checks" is its lock, power,
-drop, slack, clock, electrical and corner checks on the top's final layout of commit 6b19f75,
-with each partition at the power of its whole run.
+drop, slack, clock, electrical and corner checks on the top's final layout of commit 6b19f75.
+The top's drop was read again with each partition at the power of its whole run (hub 99.0 mW,
+slice 28.5 mW), given as the macros' power in a configuration of the run's own.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 22 ps | setup slack >= 0 | slice +27.7, hub +25.6 (flow), top +5.8 ps | whole sign-off `slack`; hub: flow's final stage; top checks |
-| Hold at FF, 8 ps | hold slack >= 0 | slice +11.7, hub +10.6 (flow), top +2.9 ps | as above |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 22 ps | setup slack >= 0 | slice +27.7, hub +20.0, top +5.8 ps | whole sign-off `slack`; top checks |
+| Hold at FF, 8 ps | hold slack >= 0 | slice +11.7, hub +10.6, top +2.9 ps | as above |
 | Flat timing across the hierarchy | >= 0 in both modes at SS and FF | func SS setup +10.8, hold +15.5; func FF hold 0.0 (+0.047 worst end); shift passes | `make flat-timing`, runs/L4-03-flat-timing.rst |
 | Assign loop in one cycle, no exception | setup slack >= 0 | +49.5 ps | `make loop-slack` on the slice's whole sign-off |
 | Throughput, random sessions | >= 3.9 copies per cycle | 4.0 | bench `test=workload` |
@@ -41,9 +44,9 @@ with each partition at the power of its whole run.
 | Starting utilization | slice 62%, hub 64% | slice 62.1%, hub 64.0% | doc/floorplan.rst |
 | Plain channels between slices | <= 12 um | 10.78 to 10.83 um | doc/floorplan.rst |
 | Die | about 2:1 | 416.232 x 209.52 um (1.99:1) | sign-off `goals`, runs/L4-01-outline-goals.rst |
-| Static IR drop per rail | <= 3% summed over the levels (2% top, 1% a partition) | top 1.23% / 0.87%, hub 0.76% / 0.81%, slice 0.47% / 0.48% (VDD / VSS) | top checks; whole sign-off `ir`; runs/L4-02-static-drop.rst |
+| Static IR drop per rail | <= 3% summed over the levels (2% top, 1% a partition) | top 1.24% / 0.88%, hub 0.76% / 0.81%, slice 0.47% / 0.48% (VDD / VSS); summed along each path at most 2.00% | top's `power` and `ir` with the partitions' whole-run powers; whole sign-off `ir`; `make ir-sum`; runs/L4-02-static-drop.rst |
 | Mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 17 of 20, hub 26 of 30 and 20 of 20, top 29 of 30 and 17 of 20 | runs/L4-06-mutants.rst |
-| Coverage | 90% of lines and branches | slice 99.1% of lines, 97.8% of branches | whole sign-off `coverage` |
+| Coverage | 90% of lines and branches | slice 99.1% and 97.8%, hub 99.4% and 99.3% of lines and branches | whole sign-off `coverage` |
 | Equivalence, final netlist to RTL | proved | proved at every level, the hub's in two steps | `make equiv-final-LEVEL`, runs/L4-05-final-equivalence.rst |
 | DRC, LVS | no class of error beyond a stock block's | clean on the slice and the hub; the top's not run in this round | whole sign-off `drc`, `lvs` |
 
@@ -149,9 +152,10 @@ and the hand-off views.
 
 Each stands in `signoff/pending` with its figure.
 
-- The top's whole sign-off has not run on this round's layouts, and the slice's and hub's whole
-  runs fail only `record`, since their figures moved (slice power 28.5 mW against 79.8 mW
-  recorded, after the SRAM clocks were gated).
+- The top's whole sign-off has not run on this round's layouts. The slice's and the hub's whole
+  runs fail `record`, since their figures moved (slice power 28.5 mW against 79.8 mW recorded,
+  after the SRAM clocks were gated; the hub's setup slack +20.0 ps against +46.6 ps), and the
+  hub's timing audit did not finish within its time-out on a shared machine.
 - Flat hold at FF passes with nothing to spare (+0.047 ps, into the top's K registers from the
   hub's key outputs).
 - The hub's hold buffers rose from 8,243 to 10,695: the result inputs now carry the flat hold
