@@ -67,3 +67,4 @@ L4-07,2026-12-22,mts_top,final,4.5,0.0,2.8,,0,,hold buffers 667 -> 490; two spar
 S2,2026-12-22,mts_slice,signoff,27.7,,11.7,,0,3575,whole sign-off of 5e6d866: all checks pass but record (figures moved); power 28.5 mW; ir 0.47%/0.48%; loop slack +49.5
 S2,2026-12-22,mts_top,signoff,5.8,,2.9,,,,lock power ir slack clocks electrical corners pass on 6b19f75; ir 1.23%/0.87% with the partitions' new powers; whole run not made
 ECO-1,2026-12-22,mts_slice_eco,final,27.2,,11.7,,0,,ECO stage on the base of 5e6d866: 106 added, 15 removed, 4 moved, 18 resized; loop slack +49.5 -> +44.7; lock frozen placement routing slack goals pass
+CI-3,2026-12-22,all,final,,,,,0,,clean-checkout CI of 09ae8fd: 37 passed 0 failed; SLVT 5.7/2.5/7.0%; longest chain 917; 74 chains shift

@@ -19,7 +19,8 @@ its timing audit (`clocks`, `sdc`, `constrained`, `exceptions`) did not finish w
 while other runs shared the machine; its other 24 checks pass. The top's whole sign-off was not
 run in this round; its timing, clock, electrical, power and drop checks pass on its final layout.
 The RTL is frozen. The functional ECO has its rule, review, RTL, bench runs and layout stage.
-What is still open is listed at the end and in `signoff/pending`.
+The clean-checkout CI run of commit 09ae8fd passed all 37 steps. What is still open is listed at
+the end and in `signoff/pending`.
 
 ## Targets and results
 
@@ -38,9 +39,9 @@ slice 28.5 mW), given as the macros' power in a configuration of the run's own.
 | Throughput, random sessions | >= 3.9 copies per cycle | 4.0 | bench `test=workload` |
 | Throughput, no bank conflict | >= 3.99 copies per cycle | 4.0 | bench `test=peak` |
 | Latency, descriptor to header | <= 24 cycles | 17 | bench `test=peak` |
-| SLVT share per level | <= 32% | see the CI run's `slvt-share` | `make slvt-share` |
+| SLVT share per level | <= 32% | slice 5.7%, hub 2.5%, top 7.0% | `make slvt-share` in the clean-checkout CI run of 09ae8fd |
 | Idle standard-cell power, TT | <= 15% of workload | 13.1% | `make idle-power`, runs/L4-04-idle-power.rst |
-| Scan chains | <= 1,000 flops (950 planned), one domain each | see the CI run's `chain-lengths` and `scan-shift` | `make chain-lengths`, `make scan-shift` |
+| Scan chains | <= 1,000 flops (950 planned), one domain each | longest 917; all 74 chains shift | `make chain-lengths`, `make scan-shift` in the clean-checkout CI run of 09ae8fd |
 | Starting utilization | slice 62%, hub 64% | slice 62.1%, hub 64.0% | doc/floorplan.rst |
 | Plain channels between slices | <= 12 um | 10.78 to 10.83 um | doc/floorplan.rst |
 | Die | about 2:1 | 416.232 x 209.52 um (1.99:1) | sign-off `goals`, runs/L4-01-outline-goals.rst |
