@@ -230,7 +230,7 @@ Power grid
      - 0.12 um straps, 5.4 um pitch, and 1.08 um over each macro
      - the same, outside the partitions
    * - M6
-     - 0.288 um straps, 5.4 um pitch, the partition's supply pins
+     - 0.288 um straps, 5.4 um pitch, published as supply pins in pieces of 5.4 um
      - the same, outside the partitions
    * - M7
      - none
@@ -240,7 +240,7 @@ Power grid
      - 1.6 um straps, 10.8 um pitch
    * - M9
      - none
-     - 1.6 um straps, 25 um pitch, fed at points of a 50 um grid
+     - 2 um straps, 12.5 um pitch, fed by 16 um bumps on a 50 um grid
 
 Each macro has a grid of its own, which ends at its edge, with M5 straps at 1.08 um that join its
 M4 rails and the partition's M6 straps. At the core's pitch of 5.4 um one or two straps fed each
@@ -251,13 +251,16 @@ kit's cut spacing there. The south strip is 5.4 um tall so that one pair of M6 s
 it.
 
 The static drop limit of 3% per rail is shared as 2% for the top and 1% for each partition, with
-1.5 mW for each SRAM macro. The top is fed at points of a 50 um grid on its M9 straps: every other
-strap of each rail, every 50 um along it from 25 um above the strap's south end (``VDD`` at
-x = 9.496 + 50k um and y = 33.48, 83.48, 133.48 and 183.48 um, ``VSS`` at x = 6.296 + 50k um and
-y = 30.28, 80.28, 130.28 and 180.28 um, k = 0 to 8). ``flow/stages/ir.tcl`` estimates the drop of
-a final layout at TT with an activity of 0.2 on every input; it gives about 1.4% in the slice,
-1.2% in the hub and 4% at the top, worst in the north strip over the time-of-day counter, so the
-grid does not yet meet the shares.
+1.5 mW for each SRAM macro. The drop solver takes a partition's current at the middle of each of
+its supply pin shapes, so each M6 strap is published in pieces of one M5 pitch, and the
+partition's current enters the top's grid over its whole area. The top is fed by bumps of 16 um
+on a 50 um grid for each rail, the ground's shifted by half a pitch in x, with rows at y = 25, 75,
+125 and 175 um, two of them over the hub. Each bump feeds the rail's M9 straps under it at points
+every 4 um; ``flow/stages/ir.tcl`` writes the points, and signoff/mts_top.toml takes them. That
+script estimates the drop of a final layout at TT with an activity of 0.2 on every input, in the
+solver that the sign-off uses. On the layouts of commit 6b19f75 the sign-off read 1.24% and 0.88%
+at the top, 0.76% and 0.81% in the hub and 0.47% and 0.48% in a slice (``VDD`` and ``VSS``), so
+every level is within its share (runs/L4-02-static-drop.rst, runs/S2-signoff.rst).
 
 Taps stand every 25 um in every row (the kit's limit is 30 um), and the rows beside macros and
 partitions end 1 um and 1.08 um from them. Every row ends in a tap cell, so the rows of the
@@ -286,7 +289,11 @@ before the tree is built. Afterwards each macro gets a ``BUFx12`` beside its pin
 the net that feeds the nearest register leaf at the depth that most leaves have, so the macro is
 clocked with the registers around it. Its two clock pins (25 fF each) load a leaf buffer too
 heavily to share one: the first trial hung them on leaves directly and left hold misses of
-100 ps at the banks.
+100 ps at the banks. Each macro's clocks are gated behind its wrapper, so the gates' clock pins
+are taken off instead, the gates (``ICGx3``) stand beside the macro's clock pins, and the
+``BUFx12`` that drives them is fed from three levels above the leaf, which clocks the macro a
+little ahead of its registers and saves most of the hold buffers that the macros' 50 ps hold time
+would ask for (runs/L4-07-hold-buffers.rst).
 
 At the top the partitions are sinks whose own tree delay comes from their timing views. The
 tree builder balances a partition by the earliest sink of its view, while the port budgets of
