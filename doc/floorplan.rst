@@ -291,9 +291,9 @@ clocked with the registers around it. Its two clock pins (25 fF each) load a lea
 heavily to share one: the first trial hung them on leaves directly and left hold misses of
 100 ps at the banks. Each macro's clocks are gated behind its wrapper, so the gates' clock pins
 are taken off instead, the gates (``ICGx3``) stand beside the macro's clock pins, and the
-``BUFx12`` that drives them is fed from three levels above the leaf, which clocks the macro a
-little ahead of its registers and saves most of the hold buffers that the macros' 50 ps hold time
-would ask for (runs/L4-07-hold-buffers.rst).
+``BUFx12`` that drives them is fed from three levels above the leaf. Fed at the leaf's level the
+gated banks were clocked 45 ps after their registers at FF; three levels up saved most of the
+hold buffers that the macros' 50 ps hold time asks for (runs/L4-07-hold-buffers.rst).
 
 At the top the partitions are sinks whose own tree delay comes from their timing views. The
 tree builder balances a partition by the earliest sink of its view, while the port budgets of
