@@ -1,6 +1,12 @@
 source flow/common/platform.tcl
-source flow/$::env(DESIGN)/setup.tcl
-set out $::env(BUILD_DIR)/$design
+# an ECO level (DESIGN) takes the settings and the cell name of its base (BASE)
+set level $::env(DESIGN)
+if {[info exists ::env(BASE)]} {
+    source flow/$::env(BASE)/setup.tcl
+} else {
+    source flow/$level/setup.tcl
+}
+set out $::env(BUILD_DIR)/$level
 set corner $::env(CORNER)
 
 read_libraries $corner
