@@ -38,3 +38,40 @@ $(ECO_LEVEL)/6_final.gds: $(ECO_LEVEL)/6_final.def $(ECO_LEVEL)/6_final.spef $(E
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=mts_slice -rd in_def=$(realpath $<) \
 		-rd in_files="$(KLAYOUT_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_LEVEL)/klayout.lyt \
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(ECO_LEVEL)/6_final_gds.log 2>&1
+
+# the ECO slice's timing views and abstract, one laypnr session a corner, as for the base
+.PHONY: eco-abstract-slice
+eco-abstract-slice: $(ECO_LEVEL)/abstract.done
+
+$(ECO_LEVEL)/abstract.key: pnr-always $(ECO_LEVEL)/6_final.key flow/stages/abstract.tcl
+	$(call content_key,views in mode $(VIEW_MODE) at $(VIEW_CORNERS))
+
+$(ECO_LEVEL)/abstract.done: $(ECO_LEVEL)/abstract.key $(ECO_LEVEL)/6_final.odb $(ECO_LEVEL)/6_final.spef
+	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) MTS_TIMING_VIEWS=1 SIGNOFF_MODE=$(VIEW_MODE) \
+		BUILD_DIR=$(BUILD_DIR) PNR_HOOKS=$(PNR_HOOKS) DESIGN=mts_slice_eco BASE=mts_slice SDC=$(SDC_mts_slice) \
+		$(PNR) flow/stages/abstract.tcl > $(ECO_LEVEL)/abstract_$(corner).log 2>&1 &&) true
+	md5sum $(ECO_LEVEL)/mts_slice.lef $(ECO_LEVEL)/mts_slice_*.lib $(ECO_LEVEL)/mts_slice_*_latency.txt > $@
+
+# The ECO top is the base top's layout, unchanged, with the ECO slice's GDS in the four slice
+# places and the base hub's: the DEF is copied, and KLayout merges it as for the base.
+ECO_TOP := $(BUILD_DIR)/mts_top_eco
+
+.PHONY: eco-top
+eco-top: $(ECO_TOP)/6_final.gds
+
+$(ECO_TOP)/6_final.def: $(BUILD_DIR)/mts_top/6_final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_TOP)/klayout.lyt: $(KLAYOUT_TEMPLATE) $(ECO_LEVEL)/abstract.done $(BUILD_DIR)/mts_hub/abstract.done
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(KLAYOUT_LEFS) $(foreach macro,$(MACROS_mts_top),$(ASAP7)/lef/$(macro).lef) \
+		$$(realpath $(BUILD_DIR)/mts_hub/mts_hub.lef) $$(realpath $(ECO_LEVEL)/mts_slice.lef) \
+		--reference-dir $$(realpath $(ECO_TOP))
+
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.def $(ECO_TOP)/klayout.lyt $(BUILD_DIR)/mts_hub/6_final.gds $(ECO_LEVEL)/6_final.gds
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=mts_top -rd in_def=$$(realpath $<) \
+		-rd in_files="$(KLAYOUT_GDS) $(BUILD_DIR)/mts_hub/6_final.gds $(ECO_LEVEL)/6_final.gds" \
+		-rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_TOP)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(ECO_TOP)/6_final_gds.log 2>&1

@@ -3,11 +3,12 @@
 
 POWER_THREADS ?= 4
 POWER_LIMIT_PCT ?= 15
-POWER_DIR = $(BUILD_DIR)/power
+POWER_DIR ?= $(BUILD_DIR)/power
 POWER_PNR ?= laypnr -threads $(POWER_THREADS) -no_splash -exit
 POWER_SEED ?= 1
 POWER_SIM ?= poppy sim --threads $(POWER_THREADS) --build-threads $(POWER_THREADS) -nospecify --seed $(POWER_SEED)
 POWER_PERIOD = +period_ns=0.7407
+POWER_PLUSARGS ?=
 POWER_LEVELS := mts_slice mts_hub mts_top
 
 # the latest routed database of a level
@@ -37,7 +38,7 @@ idle-power:
 
 # each run, and its window from the marks that the bench prints
 	@set -e; for run in idle workload; do \
-		status=0; $(POWER_SIM) -f $(POWER_DIR)/files.f --top mts_tb +test=$$run $(POWER_PERIOD) \
+		status=0; $(POWER_SIM) -f $(POWER_DIR)/files.f --top mts_tb +test=$$run $(POWER_PERIOD) $(POWER_PLUSARGS) \
 			-vcd $(POWER_DIR)/$$run.vcd > $(POWER_DIR)/$$run.log 2>&1 || status=$$?; \
 		last=$$(grep -E '^BENCH' $(POWER_DIR)/$$run.log | tail -1); \
 		echo "$$run on the netlists: $$last"; \
