@@ -10,7 +10,7 @@
    localparam longint RING_PHASE_PS = 1300;
    localparam int LATENCY_LIMIT = 24;
    localparam int LATENCY_NOMINAL = 17;
-@@ -17,6 +18,9 @@
+@@ -17,6 +18,9 @@ module mts_tb;
    localparam longint WRITE_TAKEN_PS = 48000;
    localparam longint DEFAULTS_TAKEN_PS = 68000;
  
@@ -20,7 +20,7 @@
    typedef enum int { GEN_OFF, GEN_WORKLOAD, GEN_PEAK, GEN_MIX, GEN_SPREAD } gen_kind_t;
    typedef enum int { READY_ON, READY_OFF, READY_RANDOM } ready_kind_t;
  
-@@ -112,6 +116,10 @@
+@@ -112,6 +116,10 @@ module mts_tb;
    end
  
    initial begin
@@ -31,7 +31,7 @@
      #(RING_PHASE_PS / 1000.0);
      forever begin
        #(RING_HALF_PS / 1000.0) ring_clk = ~ring_clk;
-@@ -187,6 +195,7 @@
+@@ -187,6 +195,7 @@ module mts_tb;
    prng         rng;
    order_check  order;
    ring_registers regs;
@@ -39,7 +39,7 @@
  
    longint      cyc = 0;
    tod_t        tod_hist[$];
-@@ -571,6 +580,26 @@
+@@ -571,6 +580,26 @@ module mts_tb;
      end
    endfunction
  
@@ -66,7 +66,7 @@
    // epoch end: stamps, keys and the numbering order of every session
  
    function automatic void close_epoch(bit complete);
-@@ -594,6 +623,7 @@
+@@ -594,6 +623,7 @@ module mts_tb;
      foreach (loads[i]) begin
        order.loads.push_back(loads[i].cycle);
      end
@@ -74,7 +74,7 @@
      order.check_all(complete);
      if (complete) begin
        $display("epoch %0d: %0d descriptors, %0d sessions checked, %0d fixed copy pairs", epoch,
-@@ -1258,6 +1288,9 @@
+@@ -1258,6 +1288,9 @@ module mts_tb;
      end
      // a write that keeps the selection leaves the count as it was
      if (kind == REG_CTRL) begin
@@ -84,7 +84,7 @@
        selection = int'(regs.ctrl[index][2:1]);
        if (selection != int'(data[2:1])) begin
          events_low_start[index] = time_ps + 100000;
-@@ -1316,6 +1349,11 @@
+@@ -1316,6 +1349,11 @@ module mts_tb;
        for (int n = 0; n < NODES; n++) begin
          last_config_write[n] = reset.rise_ps;
        end
@@ -96,7 +96,18 @@
        regs.clear();
      end
  
-@@ -1610,6 +1648,7 @@
+@@ -1595,6 +1633,10 @@ module mts_tb;
+     load_tod(sec, ns, incr);
+     wait_ready(1000);
+     cycles(8);
++    // every slice numbers its drop markers from the start
++    if ($test$plusargs("drop_numbering")) begin
++      numbering_all(1'b1);
++    end
+   endtask
+ 
+   task automatic finish();
+@@ -1610,6 +1652,7 @@ module mts_tb;
      end
      if (errors > 0) begin
        $display("BENCH FAIL %0d errors in test %s", errors, test_name);
@@ -104,7 +115,7 @@
      end else begin
        $display("BENCH PASS");
      end
-@@ -2698,6 +2737,552 @@
+@@ -2698,6 +2741,552 @@ module mts_tb;
      end_run();
    endtask
  
@@ -657,7 +668,7 @@
    // watchdog and dispatch
  
    initial begin
-@@ -2737,6 +3322,7 @@
+@@ -2737,6 +3326,7 @@ module mts_tb;
      cyc_time.push_back(0);
      order = new();
      regs = new();
@@ -665,7 +676,7 @@
      if (!$value$plusargs("test=%s", test_name)) begin
        test_name = "workload";
      end
-@@ -2770,6 +3356,12 @@
+@@ -2770,6 +3360,12 @@ module mts_tb;
        "ring":         test_ring();
        "single_slice": test_single_slice();
        "random":       test_random();
@@ -680,7 +691,7 @@
          finish();
 --- a/tools/sim.mk
 +++ b/tools/sim.mk
-@@ -73,3 +73,20 @@
+@@ -73,3 +73,20 @@ lockstep-selftest:
  	! $(SIM) -f $(LOCKSTEP_BROKEN)/work/pair/files.f --top mts_tb --seed $(SIM_SEED) +test=ring $(BENCH_PERIOD) > $(LOCKSTEP_BROKEN)/ring.log 2>&1
  	grep -q "LOCKSTEP MISMATCH" $(LOCKSTEP_BROKEN)/ring.log
  	@echo "lockstep-selftest: the changed copy was caught"

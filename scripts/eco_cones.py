@@ -159,6 +159,28 @@ class Signatures:
         return memo
 
 
+def new_register_cones(netlist, outputs, new):
+    """The nets whose combinational cone reaches an output of a new register."""
+    memo = {}
+
+    def reaches(net):
+        if net in memo:
+            return memo[net]
+        memo[net] = False
+        result = False
+        if net in netlist.driver:
+            name, pin = netlist.driver[net]
+            master, pins = netlist.cells[name]
+            if SEQUENTIAL.match(master):
+                result = name in new
+            else:
+                result = any(reaches(other) for other_pin, other in pins.items() if other_pin not in outputs[master])
+        memo[net] = result
+        return result
+
+    return {net for net in list(netlist.driver) + list(netlist.loads) if reaches(net)}
+
+
 def register_inputs(netlist, memo, outputs):
     registers = {}
     for name, (master, pins) in netlist.cells.items():
@@ -186,17 +208,21 @@ def main():
         if net in layout_nets and net in base.driver:
             known.setdefault(signature, net)
 
+    new = sorted(name for name in patched_registers if name not in base_registers)
+    tainted = new_register_cones(patched, outputs, set(new))
+
+    # Random words can miss a change that shows only in rare states, so a register whose inputs
+    # depend on a new register counts as changed, whatever its words.
     changed = []
-    new = []
     for name, pins in sorted(patched_registers.items()):
         if name not in base_registers:
-            new.append(name)
             continue
         before = base_registers[name]
         clocks = [pin for pin in pins if pin in CLOCK_PINS]
         if any(pins[pin] != before.get(pin) for pin in clocks):
             sys.exit(f"eco_cones: the clock of {name} changed, which the ECO may not do")
-        if any(pins[pin] != before.get(pin) for pin in pins if pin not in CLOCK_PINS):
+        nets = patched.cells[name][1]
+        if any(pins[pin] != before.get(pin) or nets[pin] in tainted for pin in pins if pin not in CLOCK_PINS):
             changed.append(name)
     removed = sorted(set(base_registers) - set(patched_registers))
     if removed:
@@ -214,7 +240,7 @@ def main():
         elif net in patched.driver and SEQUENTIAL.match(patched.cells[patched.driver[net][0]][0]):
             name, pin = patched.driver[net]
             result = ["pin", name, pin]
-        elif patched_memo.get(net) in known:
+        elif net not in tainted and patched_memo.get(net) in known:
             result = ["net", known[patched_memo[net]]]
         elif net in patched.driver:
             name, pin = patched.driver[net]
