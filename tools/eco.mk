@@ -75,3 +75,23 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.def $(ECO_TOP)/klayout.lyt $(BUILD_DI
 		-rd in_files="$(KLAYOUT_GDS) $(BUILD_DIR)/mts_hub/6_final.gds $(ECO_LEVEL)/6_final.gds" \
 		-rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_TOP)/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $(ECO_TOP)/6_final_gds.log 2>&1
+
+# Equivalence of the ECO slice's final netlist with the patched RTL, in two steps: the patched RTL
+# against the ECO synthesis, by the ECO tree's own proof, then that netlist against the final one
+# with the registers paired by name, which the ECO keeps. One proof from the RTL ended undecided.
+ECO_EQUIV_FINAL := $(EQUIV_FINAL_DIR)/mts_slice_eco
+
+.PHONY: eco-equiv-slice eco-equiv-rtl
+eco-equiv-slice: eco-equiv-rtl $(ECO_EQUIV_FINAL)/check/equiv.pass
+
+eco-equiv-rtl: $(ECO_NETLIST)
+	$(MAKE) --no-print-directory -C $(ECO_TREE) BUILD_DIR=$(ECO_BUILD) EQUIV_THREADS=$(EQUIV_THREADS) equiv-slice
+
+$(ECO_EQUIV_FINAL)/synth.v: $(ECO_NETLIST) tools/remove_outputs.awk
+	@mkdir -p $(@D)
+	awk -v ports="$(EQUIV_FINAL_REMOVED)" -f tools/remove_outputs.awk $< > $@.new
+	mv $@.new $@
+
+$(ECO_EQUIV_FINAL)/check/equiv.pass: EQUIV_WALL_S = $(EQUIV_FINAL_WALL_S)
+$(ECO_EQUIV_FINAL)/check/equiv.pass: $(ECO_EQUIV_FINAL)/netlist.v $(ECO_EQUIV_FINAL)/synth.v tools/eqcheck.mk
+	$(call run_equiv_folded,mts_slice,$(ECO_EQUIV_FINAL)/synth.v,$(EQUIV_FINAL_CONSTANTS),,paired)

@@ -81,8 +81,13 @@ $(BUILD_DIR)/mts_slice/equiv/equiv.pass: $(EQUIV_NETLIST_mts_slice) tools/eqchec
 $(BUILD_DIR)/mts_top/equiv/equiv.pass: $(EQUIV_NETLIST_mts_top) tools/eqcheck.mk
 	$(call run_equiv,mts_top,$(TOP_FILES),mts_hub mts_slice)
 
-# $(call run_equiv_folded,TOP,FOLDED,CONSTANTS,SETTLE) proves a final netlist against its copy
-# with the clock-gate copies folded
+# $(call run_equiv_folded,TOP,GOLDEN,CONSTANTS,SETTLE[,paired]) proves a final netlist against a
+# netlist: its copy with the clock-gate copies folded, or with paired, a netlist whose registers
+# have the same names
+equiv_claim = echo "mode: replace"; echo "reset: {rst_n: 0$(equiv_comma) ring_rst_n: 0}"; echo "reset_cycles: 4"; \
+	  echo "settle_on: $(1)";
+equiv_claim_paired = echo "registers: paired"; echo "polarity: either"; echo "cloned_gates: allow"; echo "controls: plain";
+
 define run_equiv_folded
 	@rm -f $@
 	@echo "equivalence of $(1): $< against $(2)"
@@ -95,12 +100,9 @@ define run_equiv_folded
 	  echo "verilog_design1_top: $(1)"; \
 	  echo "verilog_design2_top: $(1)"; \
 	  echo "liberty_files: [$(subst $(equiv_space),$(equiv_comma) ,$(strip $(EQUIV_LIBS)))]"; \
-	  echo "mode: replace"; \
 	  echo "clock: [clk, ring_clk]"; \
-	  echo "reset: {rst_n: 0, ring_rst_n: 0}"; \
-	  echo "reset_cycles: 4"; \
+	  $(if $(5),$(equiv_claim_paired),$(call equiv_claim,$(4))) \
 	  echo "constants: $(3)"; \
-	  echo "settle_on: $(4)"; \
 	  echo "control_rule: off"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
@@ -136,7 +138,7 @@ equiv-final-hub equiv-final-slice equiv-final-top: equiv-final-%: $(EQUIV_FINAL_
 # no prerequisite, so that the check never starts the layout flow. The netlist leaves out fill
 # and taps. Its scan outputs are taken off a copy, as they are off the reference, because the
 # RTL ties them to zero and the stitched chains drive them.
-$(foreach level,mts_hub mts_slice mts_top,$(EQUIV_FINAL_DIR)/$(level)/netlist.v): $(EQUIV_FINAL_DIR)/%/netlist.v: FORCE
+$(foreach level,mts_hub mts_slice mts_top mts_slice_eco,$(EQUIV_FINAL_DIR)/$(level)/netlist.v): $(EQUIV_FINAL_DIR)/%/netlist.v: FORCE
 	@mkdir -p $(@D)
 	@set -e; \
 	layout="$(call final_layout,$*)"; \
