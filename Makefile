@@ -13,6 +13,7 @@ include scripts/reports.mk
 include $(wildcard protocol/*.mk)
 include eco/eco.mk
 include tools/eco.mk
+include tools/handoff.mk
 
 # sign-off checks, each run in its own folder
 SIGNOFF_JOBS ?= 8
@@ -31,16 +32,18 @@ LAYOUT_CHECKS = placement,macros,grid,routing,slack
 layout-hub layout-slice layout-top: layout-%: final-%
 	signoff run signoff/mts_$*.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_JOBS) --out build/layout_$*
 
-# the whole sign-off: every level to GDS, the sign-off command at every level (partitions first,
-# one at a time, because each takes tens of GB), then the project's own checks; every part runs,
-# and the target fails if any did
-OWN_CHECKS = scan-shift chain-lengths slvt-share idle-power flat-timing loop-slack ir-sum floorplan-figures
+# the whole sign-off of both revisions: every level to GDS, the ECO on the slice, the sign-off
+# command at every level (partitions first, one at a time, because each takes tens of GB), then
+# the project's own checks; every part runs, and the target fails if any did
+SIGNOFF_CONFIGURATIONS = mts_slice mts_hub mts_top mts_slice_eco mts_top_eco
+OWN_CHECKS = scan-shift chain-lengths slvt-share idle-power flat-timing loop-slack ir-sum floorplan-figures \
+	eco-bench eco-equiv-slice eco-unchanged eco-unchanged-selftest eco-own-checks
 .PHONY: signoff signoff-levels own-checks
-signoff: gds-slice gds-hub gds-top
+signoff: gds-slice gds-hub gds-top eco-slice eco-abstract-slice eco-top
 	$(MAKE) --no-print-directory -k signoff-levels own-checks
 
 signoff-levels:
-	status=0; for level in mts_slice mts_hub mts_top; do \
+	status=0; for level in $(SIGNOFF_CONFIGURATIONS); do \
 		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
 	done; exit $$status
 
@@ -58,7 +61,8 @@ CI_STEPS = tools-present signoff-bench \
 	final-slice final-hub final-top \
 	layout-slice layout-hub layout-top \
 	equiv-final-slice equiv-final-hub equiv-final-top equiv-final-broken \
-	scan-shift scan-shift-cut chain-lengths chain-lengths-selftest slvt-share slvt-share-selftest
+	scan-shift scan-shift-cut chain-lengths chain-lengths-selftest slvt-share slvt-share-selftest \
+	eco-bench eco-slice eco-equiv-slice eco-unchanged-selftest
 
 .PHONY: ci ci-tools
 ci-tools: tools-present

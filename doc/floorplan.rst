@@ -300,14 +300,15 @@ tree builder balances a partition by the earliest sink of its view, while the po
 both levels count from the mean arrival at the registers. Each partition's clock pin therefore
 gets a chain of ``BUFx4`` delay buffers beside it after the tree is built. The chain is sized so
 that the partition's mean late register latency behind its pin, written with its timing views
-(hub 349.6 ps, slice 244.4 ps at SS), added to the late arrival at the pin gives the mean late
+(hub 367.4 ps, slice 245.0 ps at SS on the layouts of commit 5e6d866), added to the late arrival at the pin gives the mean late
 arrival at the top's own registers. The extracted top tree is about 30 ps quicker than its
 estimate, so the final stage sizes the chains again on the routed tree and the extracted
 parasitics, before its repair and detailed route. A chain is rounded towards the shorter one,
 because a partition clocked late makes the top pad the hold of the pipe inputs, whose minimum
 input delay is 0. A partition that the tree clocks late cannot be mended by a chain and is
-reported by the flow. Flat, the final layouts clock the hub 7.7 ps after the top's registers at
-SS, and the slices between 0.4 ps before and 6.1 ps after them.
+reported by the flow. Flat, the final layouts of commit 2c1add3 clocked the hub 7.7 ps after the
+top's registers at SS, and the slices between 0.4 ps before and 6.1 ps after them
+(runs/L3-02-clock-balance.rst).
 
 After the tree the constraints are read again with the tree built, so that the port budgets count
 from the mean clock arrival, and setup and hold are repaired at SS and FF together. The partitions

@@ -3,20 +3,32 @@
 ECO_TREE ?= $(BUILD_DIR)/eco/tree
 ECO_PATCHES = $(sort $(wildcard $(CURDIR)/eco/[0-9][0-9]-*.patch))
 
+ECO_TREE_NEW = $(abspath $(ECO_TREE)).new
+
+# The tree is made aside and only changed files are copied in, so that runs reading the tree
+# meanwhile see no gap and unchanged files keep their dates; the tree's build folder stays.
 .PHONY: eco-tree
 eco-tree:
-	rm -rf $(ECO_TREE)
-	mkdir -p $(ECO_TREE)
-	git ls-files -z | tar --null -T - -cf $(ECO_TREE).tar
-	tar -xf $(ECO_TREE).tar -C $(ECO_TREE)
-	rm $(ECO_TREE).tar
+	rm -rf $(ECO_TREE_NEW)
+	mkdir -p $(ECO_TREE_NEW) $(ECO_TREE)
+	git ls-files -z | tar --null -T - -cf $(ECO_TREE_NEW).tar
+	tar -xf $(ECO_TREE_NEW).tar -C $(ECO_TREE_NEW)
+	rm $(ECO_TREE_NEW).tar
 
 # no fuzz, so a patch that no longer fits the base stops the target
 	@for patch in $(ECO_PATCHES); do \
 		echo "eco-tree: $$(basename $$patch)"; \
-		patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(ECO_TREE) -i $$patch || \
+		patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(ECO_TREE_NEW) -i $$patch || \
 			{ echo "eco-tree: $$(basename $$patch) does not apply"; exit 1; }; \
 	done
+	@cd $(ECO_TREE_NEW) && find . -type f | while read -r file; do \
+		cmp -s "$$file" "$(abspath $(ECO_TREE))/$$file" || \
+			{ mkdir -p "$$(dirname "$(abspath $(ECO_TREE))/$$file")" && cp "$$file" "$(abspath $(ECO_TREE))/$$file"; }; \
+	done
+	@cd $(abspath $(ECO_TREE)) && find . -path ./build -prune -o -type f -print | while read -r file; do \
+		[ -f "$(ECO_TREE_NEW)/$$file" ] || rm "$$file"; \
+	done
+	rm -rf $(ECO_TREE_NEW)
 	@echo "eco-tree: $(words $(ECO_PATCHES)) patches applied in $(ECO_TREE)"
 
 # own checks of the ECO revision, run in the ECO tree on a folder that holds the ECO slice in the
@@ -57,7 +69,7 @@ eco-unchanged: $(BUILD_DIR)/mts_top_eco/6_final.gds
 	$(PYTHON_EXE) scripts/gds_cells_equal.py $(BUILD_DIR)/mts_top/6_final.gds $(ECO_TOP)/6_final.gds \
 		--cell mts_top --skip mts_slice
 
-eco-unchanged-selftest: $(BUILD_DIR)/mts_slice_eco/6_final.gds
+eco-unchanged-selftest: $(BUILD_DIR)/mts_slice/6_final.gds $(BUILD_DIR)/mts_slice_eco/6_final.gds
 	! $(PYTHON_EXE) scripts/gds_cells_equal.py $(BUILD_DIR)/mts_slice/6_final.gds $(ECO_LEVEL)/6_final.gds \
 		--cell mts_slice > $(ECO_LEVEL)/unchanged_selftest.txt
 	grep -q '^FAIL mts_slice: the placed cells differ' $(ECO_LEVEL)/unchanged_selftest.txt
