@@ -9,19 +9,19 @@ mts_hub,bench_peak_latency_cycles,17
 mts_hub,bench_single_slice_copies_per_cycle,1
 mts_hub,bench_workload_end_ns,2304
 mts_hub,bench_workload_start_ns,452
-mts_hub,cell_area_um2,18220.2
+mts_hub,cell_area_um2,18495.1
 mts_hub,core_area_um2,28441.5
 mts_hub,die_area_um2,29484.3
 mts_hub,excepted_endpoints,1564
 mts_hub,exceptions,12
-mts_hub,hold_slack_ns,0.010801
+mts_hub,hold_slack_ns,0.010589
 mts_hub,max_delays_ns,0.7407
 mts_hub,period_ns,0.7407
-mts_hub,power_mw,103.379
-mts_hub,setup_slack_ns,0.046571
-mts_hub,synth_cells,73187
-mts_hub,timed_endpoints,150112
-mts_hub,wire_length_um,798387
+mts_hub,power_mw,98.9978
+mts_hub,setup_slack_ns,0.020026
+mts_hub,synth_cells,73576
+mts_hub,timed_endpoints,150144
+mts_hub,wire_length_um,812215
 mts_slice,bench_copies_per_cycle,4
 mts_slice,bench_cycles,3818
 mts_slice,bench_idle_cycles,2000
@@ -32,19 +32,19 @@ mts_slice,bench_peak_latency_cycles,17
 mts_slice,bench_single_slice_copies_per_cycle,1
 mts_slice,bench_workload_end_ns,2304
 mts_slice,bench_workload_start_ns,452
-mts_slice,cell_area_um2,3576.37
+mts_slice,cell_area_um2,3575.12
 mts_slice,core_area_um2,8576.61
 mts_slice,die_area_um2,8981.35
-mts_slice,excepted_endpoints,11926
+mts_slice,excepted_endpoints,11928
 mts_slice,exceptions,14
-mts_slice,hold_slack_ns,0.011726
+mts_slice,hold_slack_ns,0.011728
 mts_slice,max_delays_ns,0.7407
 mts_slice,period_ns,0.7407
-mts_slice,power_mw,79.7678
-mts_slice,setup_slack_ns,0.027582
-mts_slice,synth_cells,20288
-mts_slice,timed_endpoints,21287
-mts_slice,wire_length_um,224331
+mts_slice,power_mw,28.5202
+mts_slice,setup_slack_ns,0.027675
+mts_slice,synth_cells,20709
+mts_slice,timed_endpoints,21326
+mts_slice,wire_length_um,216588
 mts_top,bench_copies_per_cycle,4
 mts_top,bench_cycles,3818
 mts_top,bench_idle_cycles,2000

@@ -1,5 +1,7 @@
 include = "signoff/mts_hub.limits.toml"
 design = "designs/mts_hub.json"
+# the timing audit at SS in the func mode takes about an hour on the hub alone
+patience = 6
 
 [files]
 synth = "build/mts_hub/synth/mts_hub.v"
