@@ -7,7 +7,7 @@ ECO_LEVEL := $(BUILD_DIR)/mts_slice_eco
 
 .PHONY: eco-synth-slice eco-slice
 eco-synth-slice: $(ECO_NETLIST)
-eco-slice: $(ECO_LEVEL)/6_final.gds
+eco-slice: $(ECO_LEVEL)/6_final.gds $(ECO_LEVEL)/6_final.png
 
 # the eco tree's own synthesis include, so that the patched slice is synthesized as the base is
 $(ECO_NETLIST): eco-tree
@@ -95,3 +95,8 @@ $(ECO_EQUIV_FINAL)/synth.v: $(ECO_NETLIST) tools/remove_outputs.awk
 $(ECO_EQUIV_FINAL)/check/equiv.pass: EQUIV_WALL_S = $(EQUIV_FINAL_WALL_S)
 $(ECO_EQUIV_FINAL)/check/equiv.pass: $(ECO_EQUIV_FINAL)/netlist.v $(ECO_EQUIV_FINAL)/synth.v tools/eqcheck.mk
 	$(call run_equiv_folded,mts_slice,$(ECO_EQUIV_FINAL)/synth.v,$(EQUIV_FINAL_CONSTANTS),,paired)
+
+# the ECO slice's picture, drawn as the base's
+$(ECO_LEVEL)/6_final.png: $(ECO_LEVEL)/6_final.def flow/common/picture.tcl
+	BUILD_DIR=$(BUILD_DIR) DESIGN=mts_slice DEF=$< IMAGE=$@ \
+		$(PICTURE) flow/common/picture.tcl > $(ECO_LEVEL)/6_final_picture.log 2>&1
