@@ -94,3 +94,25 @@ counted once, under the SRAM inputs if any end is a macro pin. The slice and
 the top lost 34% and 27% of their hold buffers and the hub gained 30%, all of it on the result
 inputs that the flat hold budget asks for. The hold buffers' own share of the idle power was not
 measured.
+
+The hub's pipe-input class was looked at afterwards in the sign-off's own timing of the same
+layout (final netlist and extracted parasitics of the hub's whole run, func mode, one corner a
+session). Four sampled inputs with hold buffers or repair buffers on them show more hold slack
+than the flow's margin of 6 ps asks for, at both corners:
+
+.. code-block:: text
+
+   input            buffers on the path      hold slack FF   hold slack SS
+   p0_desc_data[5]  rebuffer7192             +26.9 ps        +50.5 ps
+   p1_desc_valid    none                     +25.7 ps        +80.2 ps
+   p2_hdr_ready     hold20809                +20.3 ps        +56.5 ps
+   p3_desc_data[100] hold20151 to hold20153  +28.7 ps        +79.9 ps
+
+The capturing registers sit behind copies of the ingress skid gate and are clocked up to 30 ps
+after the register from whose arrival the inputs' budget of 0 counts, so some padding is needed.
+On ``p3_desc_data[100]`` the three buffers add 45 ps at FF: without them the slack would be about
+-16 ps, with them it is +28.7 ps, where the flow's margin asks for 6. The padding therefore seems
+to have been sized against another view of the clock than the sign-off's, and the class is a
+candidate for recovery. Which view the repair used was not found in this round, and no layout
+was changed, because a hub change would need the hub's and the top's whole sign-off again. The
+scan hops were not analysed further.

@@ -6,12 +6,13 @@ synth = "build/mts_top/synth/mts_top.v"
 def = "build/mts_top_eco/6_final.def"
 gds = "build/mts_top_eco/6_final.gds"
 
-# The ECO changes the slice alone: the top's own layout is the base top's, copied, and the GDS
-# merges it with the ECO slice's and the base hub's GDS
+# The ECO changes the slice alone: the top's layout is the base top's DEF, copied, which the
+# sign-off does not take as a start of its own, and the GDS merges it with the ECO slice's and the
+# base hub's GDS. The top's netlist and clock tree are frozen against the base top's final netlist
+# as its sign-off exported it; make eco-unchanged compares the DEF and the GDS cells.
 [frozen]
-start = "build/mts_top/6_final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+start = "build/signoff/mts_top/layout/final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
 reason = "the functional ECO is confined to the slice; floorplan, macros, partition pins, the top and its clock tree are frozen"
 
 # the specification's port budgets hold in the shift mode too
