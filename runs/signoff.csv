@@ -55,16 +55,16 @@ mts_top,bench_peak_latency_cycles,17
 mts_top,bench_single_slice_copies_per_cycle,1
 mts_top,bench_workload_end_ns,2304
 mts_top,bench_workload_start_ns,452
-mts_top,cell_area_um2,2149.44
+mts_top,cell_area_um2,2142.63
 mts_top,core_area_um2,85772.4
 mts_top,die_area_um2,87208.9
 mts_top,excepted_endpoints,48
 mts_top,exceptions,9
-mts_top,hold_slack_ns,0.005376
+mts_top,hold_slack_ns,0.002855
 mts_top,max_delays_ns,0.7407
 mts_top,period_ns,0.7407
-mts_top,power_mw,430.319
-mts_top,setup_slack_ns,0.009786
-mts_top,synth_cells,8179
+mts_top,power_mw,221.227
+mts_top,setup_slack_ns,0.005806
+mts_top,synth_cells,8137
 mts_top,timed_endpoints,22409
-mts_top,wire_length_um,324924
+mts_top,wire_length_um,322396
