@@ -19,17 +19,21 @@ route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the power grid.
      - 94.77 x 94.77
      - 92.61 x 92.61
      - 8 ``fakeregfile_128x64``
-     - 62.1% (target 62%)
+     - 62.1% at RTL freeze, 63.06% now (target 62%)
    * - ``mts_hub``
      - 413.64 x 71.28
      - 411.48 x 69.12
      - 8 ``fakeregfile_64x64``
-     - 64.0% (target 64%)
+     - 64.0% at RTL freeze, 64.17% now (target 64%)
    * - ``mts_top``
      - 416.232 x 209.52
      - 413.64 x 207.36
      - the hub and four copies of the slice
      - 78.2% (partitions counted as macros)
+
+The outlines were fixed at RTL freeze. The clock gates added afterwards for the idle power took
+the slice 421 cells further, so it now starts at 63.06%, outside the 1 point that the floorplan
+figures allow (``make floorplan-figures`` on the layouts of commit 5e6d866).
 
 Utilization is the area of the cells, taps and macros over the core, counted after every flop
 has become a scan flop (``SDFHx1`` is 0.3645 um2 against 0.2916 um2 for ``DFFHQNx1``). The
