@@ -68,3 +68,9 @@ S2,2026-12-22,mts_slice,signoff,27.7,,11.7,,0,3575,whole sign-off of 5e6d866: al
 S2,2026-12-22,mts_top,signoff,5.8,,2.9,,,,lock power ir slack clocks electrical corners pass on 6b19f75; ir 1.23%/0.87% with the partitions' new powers; whole run not made
 ECO-1,2026-12-22,mts_slice_eco,final,27.2,,11.7,,0,,ECO stage on the base of 5e6d866: 106 added, 15 removed, 4 moved, 18 resized; loop slack +49.5 -> +44.7; lock frozen placement routing slack goals pass
 CI-3,2026-12-22,all,final,,,,,0,,clean-checkout CI of 09ae8fd: 37 passed 0 failed; SLVT 5.7/2.5/7.0%; longest chain 917; 74 chains shift
+ECO-2,2026-12-23,mts_slice_eco,final,27.3,0.0,11.7,,0,,ECO stage of 5c66232 on the base of 5e6d866: 12 registers changed; 114 added 24 removed 4 moved 17 resized (118 of 250); final netlist proved against the ECO synthesis register by register
+S3,2026-12-23,mts_slice,signoff,27.7,0.0,11.7,,0,8981,SIGNOFF PASS with --record; drop 0.47%/0.48%; 28.5 mW
+S3,2026-12-23,mts_hub,signoff,20.0,0.0,10.6,,0,29484,SIGNOFF PASS with --record (patience 6; timing audit about 90 minutes); drop 0.76%/0.81%; 99.0 mW
+S3,2026-12-23,mts_top,signoff,5.8,0.0,2.9,,0,87209,SIGNOFF PASS with --record; drop 1.24%/0.88%; block 221.2 mW; flat timing passes; ir-sum largest 1.99%
+S3,2026-12-23,mts_slice_eco,signoff,27.3,0.0,11.7,,0,8981,SIGNOFF PASS with --record; frozen and goal (118 cells) pass; loop slack +45.8
+CI-4,2026-12-23,all,final,,,,,0,,clean-checkout CI of 9612fdf: 41 passed 0 failed; every final DEF has the md5 of the signed-off layouts

@@ -5,51 +5,53 @@ each copy within its session (4,096 sessions) and returns it with a 32-byte stam
 carries a PTP timestamp, the sequence number and the count of drop markers since the previous
 copy. It is implemented in ASAP7 at 1.35 GHz as three levels: the hub (`mts_hub`, one
 partition along the south edge), the slice (`mts_slice`, one abstract placed four times) and the
-top, with 40 SRAM macros.
+top, with 40 SRAM macros. It comes in two revisions: the base, and the ECO revision, in which a
+bit of each slice's `CTRL` register makes drop markers take sequence numbers.
 
 ![mts_top after routing](runs/mts_top_final.png)
 
-**Status: not signed off.** Every level is synthesized, placed, routed and streamed to GDS at
-full size. In this round (commits 6953b82 to 6b19f75) the top's static drop, the flat hold, the
-idle power, the partitions' drop shares and the final netlists' equivalence were closed at their
-causes. The whole sign-off ran on the slice and the hub. Every check of the slice passes but
-`record`, whose figures (power, cells, wire length) moved with this round's changes and are to be
-recorded after one clean `make signoff` that passes. The hub fails `record` in the same way, and
-its timing audit (`clocks`, `sdc`, `constrained`, `exceptions`) did not finish within its time-out
-while other runs shared the machine; its other 24 checks pass. The top's whole sign-off was not
-run in this round; its timing, clock, electrical, power and drop checks pass on its final layout.
-The RTL is frozen. The functional ECO has its rule, review, RTL, bench runs and layout stage.
-The clean-checkout CI run of commit 09ae8fd passed all 37 steps. What is still open is listed at
-the end and in `signoff/pending`.
+**Status: signed off at every level of the base; the ECO top's whole run under way at this landing; release 1.0
+not yet made.** The sign-off command gives SIGNOFF PASS in its whole run at `mts_slice`,
+`mts_hub` and `mts_top` (base) and at `mts_slice_eco` (ECO revision), each run with `--record`
+(runs/S3-signoff.rst). The layouts are the final layouts of commit 5e6d866 (partitions), 6b19f75
+(top) and the ECO stage of commit 5c66232; the clean-checkout CI run of commit 9612fdf rebuilt
+every one of them with the same DEF checksum and passed all 41 steps. Two own checks miss, both
+in `signoff/pending`. Flat timing: the pipe inputs' paths from the top's ports into the hub miss
+setup at SS by 9.9 ps once the top's budget counts from a register near the top's mean clock
+arrival (the base's run passed only because its reference register was 22.9 ps earlier).
+Floorplan figures: the slice starts at 63.06% utilization against 62% with 1 point allowed,
+after the clock gates that the idle-power target needed. Release 1.0 (`signoff run --release` on
+each configuration after one clean-checkout `make signoff`) was not run in this round. What is
+still open is listed at the end.
 
 ## Targets and results
 
-The last column names the run of each figure. "Whole sign-off" is the sign-off command's whole
-run on the final layouts of commit 5e6d866 (slice and hub); "top checks" is its lock, power,
-drop, slack, clock, electrical and corner checks on the top's final layout of commit 6b19f75.
-The top's drop was read again with each partition at the power of its whole run (hub 99.0 mW,
-slice 28.5 mW), given as the macros' power in a configuration of the run's own.
+"Whole sign-off" is the sign-off command's whole run (record S3): base partitions on commit
+5e6d866, base top on 6b19f75 with those partitions, ECO slice on the ECO stage of commit 5c66232,
+ECO top on the base top's layout with the ECO slice and the base hub. Own checks ran on the same
+layouts (`make signoff`'s list, in the ECO tree for the ECO revision).
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 22 ps | setup slack >= 0 | slice +27.7, hub +20.0, top +5.8 ps | whole sign-off `slack`; top checks |
-| Hold at FF, 8 ps | hold slack >= 0 | slice +11.7, hub +10.6, top +2.9 ps | as above |
-| Flat timing across the hierarchy | >= 0 in both modes at SS and FF | func SS setup +10.8, hold +15.5; func FF hold 0.0 (+0.047 worst end); shift passes | `make flat-timing`, runs/L4-03-flat-timing.rst |
-| Assign loop in one cycle, no exception | setup slack >= 0 | +49.5 ps | `make loop-slack` on the slice's whole sign-off |
-| Throughput, random sessions | >= 3.9 copies per cycle | 4.0 | bench `test=workload` |
-| Throughput, no bank conflict | >= 3.99 copies per cycle | 4.0 | bench `test=peak` |
-| Latency, descriptor to header | <= 24 cycles | 17 | bench `test=peak` |
-| SLVT share per level | <= 32% | slice 5.7%, hub 2.5%, top 7.0% | `make slvt-share` in the clean-checkout CI run of 09ae8fd |
-| Idle standard-cell power, TT | <= 15% of workload | 13.1% | `make idle-power`, runs/L4-04-idle-power.rst |
-| Scan chains | <= 1,000 flops (950 planned), one domain each | longest 917; all 74 chains shift | `make chain-lengths`, `make scan-shift` in the clean-checkout CI run of 09ae8fd |
-| Starting utilization | slice 62%, hub 64% | slice 62.1%, hub 64.0% | doc/floorplan.rst |
-| Plain channels between slices | <= 12 um | 10.78 to 10.83 um | doc/floorplan.rst |
-| Die | about 2:1 | 416.232 x 209.52 um (1.99:1) | sign-off `goals`, runs/L4-01-outline-goals.rst |
-| Static IR drop per rail | <= 3% summed over the levels (2% top, 1% a partition) | top 1.24% / 0.88%, hub 0.76% / 0.81%, slice 0.47% / 0.48% (VDD / VSS); summed along each path at most 2.00% | top's `power` and `ir` with the partitions' whole-run powers; whole sign-off `ir`; `make ir-sum`; runs/L4-02-static-drop.rst |
-| Mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 17 of 20, hub 26 of 30 and 20 of 20, top 29 of 30 and 17 of 20 | runs/L4-06-mutants.rst |
-| Coverage | 90% of lines and branches | slice 99.1% and 97.8%, hub 99.4% and 99.3% of lines and branches | whole sign-off `coverage` |
-| Equivalence, final netlist to RTL | proved | proved at every level, the hub's in two steps | `make equiv-final-LEVEL`, runs/L4-05-final-equivalence.rst |
-| DRC, LVS | no class of error beyond a stock block's | clean on the slice and the hub; the top's not run in this round | whole sign-off `drc`, `lvs` |
+| Target | Limit | Base | ECO revision | Run |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 22 ps | setup slack >= 0 | slice +27.7, hub +20.0, top +5.8 ps | slice +27.3 ps; ECO top run under way | whole sign-off `slack` |
+| Hold at FF, 8 ps | hold slack >= 0 | slice +11.7, hub +10.6, top +2.9 ps | slice +11.7 ps; ECO top run under way | whole sign-off `slack` |
+| Flat timing across the hierarchy | >= 0 in both modes at SS and FF | passes as run: func SS setup +10.8, hold +15.5; func FF hold 0.0 (+0.047 ps at the worst end); shift SS setup +377.6, FF hold +11.4 ps; but see below | func SS setup -9.9 ps, FAIL (in `signoff/pending`); func FF hold 0.0; shift SS passes; read on the ECO top's run while it was under way | `make flat-timing` on the whole runs |
+| Assign loop in one cycle, no exception | setup slack >= 0 | +49.5 ps | +45.8 ps | `make loop-slack` on the slice's whole run |
+| Throughput, random sessions | >= 3.9 copies per cycle | 4.0 | 4.0 | whole sign-off `bench`, `test=workload` |
+| Throughput, no bank conflict | >= 3.99 copies per cycle | 4.0 | 4.0 | whole sign-off `bench`, `test=peak` |
+| Latency, descriptor to header | <= 24 cycles | 17 | 17 | whole sign-off `bench`, `test=peak` |
+| SLVT share per level | <= 32% | slice 5.7%, hub 2.5%, top 4.7% | slice 6.0%, hub and top as the base | `make slvt-share` |
+| Idle standard-cell power, TT | <= 15% of workload | 13.1% | 13.1% with the new bit clear, 13.0% with it set | `make idle-power` on the final netlists |
+| Scan chains | <= 1,000 flops (950 planned), one domain each | longest 917; all 74 chains shift | slice chain 1 has 786; all 74 chains shift | `make chain-lengths`, `make scan-shift` |
+| Starting utilization | slice 62%, hub 64% | slice 63.06% (62.1% at RTL freeze; in `signoff/pending`), hub 64.17% | the base's placement | `make floorplan-figures` |
+| Plain channels between slices | <= 12 um | 10.78 to 10.83 um | the base's | `make floorplan-figures` |
+| Die | about 2:1 | 416.232 x 209.52 um (1.99:1) | the base's | sign-off `goals` |
+| Static IR drop per rail | <= 3% summed over the levels (2% top, 1% a partition) | top 1.24% / 0.88%, hub 0.76% / 0.81%, slice 0.47% / 0.48% (VDD / VSS); largest sum 1.99% VDD (top and hub), 1.69% VSS | slice 0.47% / 0.48%; the ECO top's run under way | whole sign-off `ir`; `make ir-sum` |
+| Power at the workload, TT | estimate | block 221.2 mW, hub 99.0 mW, slice 28.5 mW | slice 28.5 mW; the ECO top's run under way | whole sign-off `power` |
+| Mutants caught | 85% of all, 70% of control | slice 30 of 30 and 17 of 20, hub 26 of 30 and 20 of 20, top 29 of 30 and 17 of 20 | slice 30 of 30 and 16 of 20; the ECO top's run under way | whole sign-off `mutants` |
+| Coverage | 90% of lines and branches | slice 99.1% and 97.8%, hub 99.4% and 99.3%, top 99.6% and 99.1% | slice 99.2% and 97.9%; the ECO top's run under way | whole sign-off `coverage` |
+| Equivalence, final netlist to RTL | proved | every level, the hub's in two steps | ECO slice in two steps (runs/L5-01-eco-equivalence.rst) | `make equiv-final-LEVEL`, `make eco-equiv-slice` |
+| DRC, LVS | no class of error beyond a stock block's | clean at every level | slice clean; the ECO top's run under way | whole sign-off `drc`, `lvs` |
 
 ## Sizes
 
@@ -94,12 +96,16 @@ the four-state check and the lockstep comparison; synthesis and equivalence of e
 layout of every level through routing and the final stage, with the layout check and the early
 sign-off checks on the placed layouts and the sign-off's placement, macro, grid, routing and slack
 checks on the final ones; equivalence of every final netlist with its RTL; and the scan shift,
-chain and SLVT checks, each own check with its failure test. It ends with a count of passed and
-failed steps.
+chain and SLVT checks, each own check with its failure test; and the ECO bench, the ECO stage on the
+slice, its equivalence with the patched RTL and the GDS comparison's failure test. It ends with a
+count of passed and failed steps.
 
-`make signoff` builds every level to GDS, runs the whole sign-off of each level and then all the
-project's own checks (scan shift, chains, SLVT share, idle power, flat timing, loop slack, IR sum,
-floorplan figures). `make model` runs the protocol models (Debian's rumur). `make place-LEVEL`,
+`make signoff` builds every level of both revisions to GDS, runs the whole sign-off of each of the
+five configurations (`mts_slice`, `mts_hub`, `mts_top`, `mts_slice_eco`, `mts_top_eco`) and then
+the project's own checks (scan shift, chains, SLVT share, idle power, flat timing, loop slack, IR
+sum, floorplan figures, and on the ECO revision the ECO bench, equivalence, unchanged hub and top,
+and the same own checks). `make handoff` gathers the hand-off views of both revisions
+(doc/integration.rst). `make model` runs the protocol models (Debian's rumur). `make place-LEVEL`,
 `route-LEVEL`, `final-LEVEL` and `gds-LEVEL` build a level's layout up to that stage, with LEVEL
 one of `slice`, `hub` or `top`. Results go to `build/`.
 
@@ -130,37 +136,76 @@ ships without it. Everything that changes the base is a patch in `eco/`, which `
 applies to a copy of the checkout in `build/eco/tree`: the rule in the specification and the
 interface, the reference model, the design review of the change (seven findings, each with its
 fix and the bench run that covers it), the RTL (one flop and the S3 sequence term) and six bench
-runs (`make eco-bench-sim` in the tree). With the bit clear the patched RTL matches the first RTL
-release over every bench run; the six ECO runs pass on the patched RTL and fail on the base's.
+runs. `make eco-bench` runs the whole bench of the patched tree in lockstep with the first RTL
+release (the bit stays clear, and every output matches in every cycle) and the six ECO runs,
+which pass on the patched RTL and fail on the base's.
 
-`make eco-slice` runs the ECO on the slice's routed base (`flow/stages/eco.tcl`). On the base of
-commit 5e6d866 it found 10 changed registers and the new flop, and:
+`make eco-slice` runs the ECO on the slice's routed base of commit 5e6d866
+(`flow/stages/eco.tcl`, with `scripts/eco_cones.py`). It synthesizes the patched slice, copies the
+fan-in cones of the changed registers into the database, places only new and resized cells and
+routes incrementally. Floorplan, macros, pins, the hub, the top and every clock tree are frozen.
 
-| Figure | Result |
-|---|---|
-| Cells added, removed, moved, resized | 106, 15, 4, 18 (110 added or moved, limit 250) |
-| New flop | `u_control.drop_numbering`, a scan flop on the clock leaf of `u_control.event_select[0]`, chain 1 from 785 to 786 flops |
-| Loop slack at SS, sign-off parasitics | +49.5 ps before, +44.7 ps after |
-| Setup / hold, func mode | SS +27.2 ps, FF hold +11.7 ps |
+| Figure | Result | Run |
+|---|---|---|
+| Registers changed, new | 12 (bits of `u_lanes.s4_seq_term`), 1 | ECO-2, commit 5c66232 |
+| Cells added, removed, moved, resized | 114, 24, 4, 17 (118 added or moved, limit 250) | ECO-2 |
+| New flop | `u_control.drop_numbering`, a scan flop on the clock leaf of `u_control.event_select[0]`, chain 1 from 785 to 786 flops | ECO-2 |
+| Loop slack at SS | +49.5 ps before, +45.8 ps after | `make loop-slack` on the whole runs |
+| Setup / hold of the slice | SS +27.7 / FF +11.7 ps before, +27.3 / +11.7 ps after | whole sign-off |
+| Equivalence with the patched RTL | proved in two steps | `make eco-equiv-slice`, runs/L5-01-eco-equivalence.rst |
+| Hub and top unchanged | the top's DEF equals the base's; 384 cells of the top and the hub drawn alike in both GDS files | `make eco-unchanged` |
 
-`signoff/mts_slice_eco.toml` holds the frozen table against the base's final DEF and the goal on
-cells added and moved; its lock, frozen, placement, routing, slack and goal checks pass on that
-run. Not yet done: the ECO slice's whole sign-off and its equivalence with the patched RTL (two
-runs ended undecided), the ECO top's configuration and run, the own checks on the ECO revision,
-and the hand-off views.
+The first ECO layout (ECO-1, 106 cells added) kept the base logic of two changed register bits and
+joined the cones of two more to base nets that matched only on random signatures, by which its
+cone script judged change. The register-by-register proof found all four, and the script now
+counts every register that depends on the new flop as changed and reuses no net that depends on
+it (runs/L5-01-eco-equivalence.rst).
+
+`signoff/mts_slice_eco.toml` and `signoff/mts_top_eco.toml` sign off the ECO revision, each with
+a `[frozen]` table against the base (the slice against its final DEF, the top against its final
+netlist, since the ECO top's DEF is the base top's). The ECO top uses the ECO slice's views and
+GDS and the base hub's; the hub's base sign-off stands for both revisions. `make handoff`
+gathers GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF at each corner and the SDC of each
+mode for every level of both revisions into `build/handoff`, with a manifest that names the
+commit and the sign-off run of each file (doc/integration.rst).
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure.
+`signoff/pending` holds two rows, both the project's own checks.
 
-- The top's whole sign-off has not run on this round's layouts. The slice's and the hub's whole
-  runs fail `record`, since their figures moved (slice power 28.5 mW against 79.8 mW recorded,
-  after the SRAM clocks were gated; the hub's setup slack +20.0 ps against +46.6 ps), and the
-  hub's timing audit did not finish within its time-out on a shared machine.
-- Flat hold at FF passes with nothing to spare (+0.047 ps, into the top's K registers from the
-  hub's key outputs).
-- The hub's hold buffers rose from 8,243 to 10,695: the result inputs now carry the flat hold
-  budget, while the SRAM inputs' class fell from 2,566 to 33 (runs/L4-07-hold-buffers.rst). The
-  hub's scan hops (about 2,000) and pipe inputs (2,137) were not analysed in this round.
+Flat timing. In the ECO revision's flat run the pipe inputs' paths from the top's ports through
+the hub to its egress registers miss setup at SS by up to 9.9 ps (`p0_hdr_ready` into
+`u_hub/g_pipe[0].u_egress.out_header[58]`). The hub and the top are the same netlists with the
+same parasitics in both revisions; the base's run passed with +10.8 ps only because the flat
+check, which reads the top's constraints on the whole flat design, took its budget reference from
+a register 22.9 ps before the top's mean clock arrival, where the ECO run's was 2.2 ps before it.
+The cause is a budget: the hub is clocked about 9 ps before the top's mean (the top hangs it on
+no delay chain), and its pipe-input budget does not count that offset. The fix (the offset in the
+hub's pipe-input budget, or a later hub clock pin) needs new layouts of the hub or the top and
+every sign-off run again; it has had no attempt yet, and the check itself should take its
+reference over the top's own registers.
+
+Floorplan figures. The slice starts at 63.06%
+utilization against 62% with 1 point allowed. It started at 62.1% at RTL freeze, the outline is
+fixed by the freeze and the lock's die goal, and the clock gates that the idle-power target needed
+added 421 cells. It has had no attempt of its own yet: a fix must take about 0.1 points of cell
+area out of the slice inside its fixed outline (area recovery in synthesis, say), which means a
+new slice layout and every sign-off run again.
+
+- Release 1.0 was not made. It needs one clean-checkout `make signoff` of both revisions and
+  `signoff run --release` on each configuration; the whole runs of this round took one to four
+  hours each with two or three side by side (the hub's timing audit alone 90 minutes).
+- Flat hold at FF passes with little to spare (+0.047 ps, into the top's K registers from the
+  hub's key outputs), under the same reference as the base's setup figure above.
+- The ECO slice's control mutant 93 survives: the capture of the new bit inverted, so that the
+  bit follows `CTRL` before the core's capture. Neither the base runs, which the ECO
+  configurations' bench runs, nor the ECO runs tried on it kill it (runs/S3-signoff.rst); a run
+  that pins the switch to the capture is still to be written, and the six ECO runs are not yet in
+  the ECO configurations' bench.
+- Hold buffers: the hub carries 10,695. Its pipe inputs' padding looks oversized in the
+  sign-off's own timing (runs/L4-07-hold-buffers.rst), and its scan hops (about 2,000) were not
+  analysed. Neither was changed, since a hub change needs the hub's and both tops' whole runs
+  again.
+- Four mutants of the top's draw survive (one of 30, three of 20) and four of the hub's, each
+  with the reason in runs/L4-06-mutants.rst.
 - The plan's cell estimates are off, as the sizes above state.
-- The functional ECO's remaining steps, above.
