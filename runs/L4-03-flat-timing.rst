@@ -61,3 +61,8 @@ rows after ad2f0db); the top's is a parasitics-only sign-off run of its final la
 FF now passes with nothing to spare, on a path from the hub's key outputs into the top's K
 registers, which the margin of the top's flow (-0.01 ps) leaves. The cost is in the hub's hold
 buffers on its result inputs (runs/L4-07-hold-buffers.rst).
+
+The setup figures above count the top's port budgets from a register that the constraints' helper
+chose over every register of the flat design, 22.9 ps before the top's mean arrival at SS. With
+the register that the top's own sign-off run takes, which the flat check now reads, the pipe
+inputs into the hub miss setup at SS by 12.2 ps (runs/S3-signoff.rst).

@@ -81,8 +81,36 @@ if {[catch {
         progress "read $spef $instance"
     }
 
+    # The top's port budgets count from the register that the top's own sign-off run took for
+    # its mean clock arrival. Left to the flat design, the constraints' helper takes the mean
+    # over the partitions' registers too, and its choice moved by 20 ps between two runs of the
+    # same top and hub, which moved the slack of the pipe inputs with it.
+    set effective [readable $::env(FLAT_TOP)/timing/$mode/$corner/effective.sdc]
+    set file [open $effective]
+    set effective_text [read $file]
+    close $file
+    set file [open constraints/mts_top.sdc]
+    set top_text [read $file]
+    close $file
+    foreach clock {clk ring_clk} {
+        set pattern "-clock \\\[get_clocks \\{$clock\\}\\\] \[^\n\]*-reference_pin \\\[get_pins \\{(\[^\}\]*)\\}\\\]"
+        if {![regexp -- $pattern $effective_text -> pin]} {
+            error "$effective names no reference pin for $clock"
+        }
+        set call "\[at_mean_arrival $clock\]"
+        if {[string first $call $top_text] < 0} {
+            error "constraints/mts_top.sdc has no $call"
+        }
+        set top_text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $top_text]
+        puts $out "reference for $clock: $pin, as in $effective"
+    }
+    set top_sdc [file rootname $report_file].sdc
+    set file [open $top_sdc w]
+    puts -nonewline $file $top_text
+    close $file
+
     set ::clock_tree_built 1
-    read_sdc constraints/mts_top.sdc
+    read_sdc $top_sdc
     progress "read the top's constraints"
     set_propagated_clock [all_clocks]
 
