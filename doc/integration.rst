@@ -252,10 +252,8 @@ assumes. Between two ring nodes the top's wire has 822 ps of the 8 ns ring cycle
 The top meets these budgets as follows. Its sign-off timing, with each partition as its Liberty
 view, gives +5.8 ps of setup slack at SS and +2.9 ps of hold slack at FF (record S3, whole
 sign-off of commit 6b19f75). Flat timing of the three levels, with their final netlists and the
-sign-off's parasitics, gives +10.8 ps of setup slack at SS and 0.0 ps of hold slack at FF in the
-``func`` mode, with its budgets counted from a register 22.9 ps before the top's mean arrival.
-Counted from near the mean, the pipe inputs into the hub miss setup by 9.9 ps (section Timing
-results). The worst hold end, +0.047 ps, is a path from the hub's key outputs into the top's K
+sign-off's parasitics, meets setup at SS and hold at FF (0.0 ps) in the ``func`` mode on every path but the pipe inputs into the hub, which miss setup by 12.2 ps
+(section Timing results). The worst hold end, +0.047 ps, is a path from the hub's key outputs into the top's K
 registers (``u_spine_hub.g_key[3]``). The ``shift`` mode passes with +377.6 ps of setup slack and
 +11.4 ps of hold slack (record S3).
 
@@ -516,9 +514,8 @@ Timing results
      - slice +11.7 ps; the ECO top's run was under way
      - as above
    * - Flat timing, ``func``
-     - setup at SS +10.8 ps, hold at FF 0.0 ps, with the budget counted from a register 22.9 ps
-       before the top's mean arrival
-     - setup at SS -9.9 ps (pipe inputs into the hub), counted from a register 2.2 ps before it
+     - setup at SS -12.2 ps (pipe inputs into the hub), hold at FF 0.0 ps
+     - setup at SS -12.2 ps on the same path, hold at FF 0.0 ps
      - ``make flat-timing`` on the whole runs, record S3
    * - Assign loop in one cycle, setup slack at SS
      - +49.5 ps
@@ -531,8 +528,8 @@ loop's worst path in the slice's sign-off timing.
 The pipe inputs pass the top unregistered, so their paths into the hub are timed whole only in
 flat timing. The hub is clocked about 9 ps before the top's mean arrival, and its pipe-input
 budget does not count that offset: counted from the top's mean, as the port budgets are stated,
-these paths miss setup at SS by up to 9.9 ps in both revisions (record S3). Integration that
-times the block with the hub's view and the top's SDC does not see this.
+these paths miss setup at SS by up to 12.2 ps (record S3). Integration that times the block with
+the hub's view and the top's SDC does not see this.
 
 Sign-off status
 ---------------

@@ -74,10 +74,9 @@ eco-own-checks``) with the ECO slice in the base slice's places.
    chain-lengths      pass  longest 917 flops
    slvt-share         pass  slice 5.7%, hub 2.5%, top 4.7% (CI run of 9612fdf)
    idle-power         pass  13.1% (runs/L4-04-idle-power.rst on the same layouts; not run again)
-   flat-timing        pass  func SS setup +10.8 hold +15.5, func FF hold 0.0 (+0.047 worst end),
-                            shift SS setup +377.6, shift FF hold +11.4 ps; the reference of
-                            this run is 22.9 ps early (below), and the row in signoff/pending
-                            covers it
+   flat-timing        FAIL  func SS setup -12.2 hold +18.8 ps (pipe inputs into the hub; below);
+                            func FF hold 0.0 (+0.047 worst end), shift SS setup +377.6, shift FF
+                            hold +11.4 ps pass
    loop-slack         pass  +49.5 ps
    ir-sum             pass  largest 1.992% VDD (top and hub), 1.694% VSS
    floorplan-figures  FAIL  slice starts at 63.06% against 62% +- 1 (signoff/pending); hub 64.17%,
@@ -92,29 +91,35 @@ eco-own-checks``) with the ECO slice in the base slice's places.
    idle-power         pass  13.1% with the bit clear, 13.0% with it set; both runs pass on the
                             final netlists
    loop-slack         pass  +45.8 ps
-   flat-timing        FAIL  func SS setup -9.9 ps (pipe inputs into the hub; see below); func FF
-                            hold 0.0, shift SS pass; read on the ECO top's run while under way
+   flat-timing        FAIL  func SS setup -12.2 hold +18.8 ps, the base's path; func FF hold 0.0,
+                            shift SS setup +377.6, shift FF hold +11.4 ps pass
    ir-sum             not run: needs the ECO top's finished run
 
-Flat timing fails on the ECO revision in the func mode at SS, by 9.9 ps of setup:
+Flat timing fails in the func mode at SS, by 12.2 ps of setup in both revisions:
 
 .. code-block:: text
 
-   FAIL flat timing func SS: setup -0.0099 ns, hold 0.0188 ns
+   FAIL flat timing func SS: setup -0.0122 ns, hold 0.0188 ns
+   reference for clk: u_spine_slice0.g_pipe[0].result[58]$_DFF_P_/CLK, as in
+     build/signoff/mts_top/timing/func/SS/effective.sdc
    Startpoint: p0_hdr_ready (input port clocked by clk)
    Endpoint: u_hub/g_pipe[0].u_egress.out_header[58]$_DFFE_PP_
-     base run  reference u_hub/g_pipe[0].u_egress.skid_header[13]        473.9 ps   slack +10.8 ps
-     ECO run   reference u_slice0/g_fifo[3].u_fifo.g_body[4].entry[25]   494.6 ps   slack  -9.9 ps
 
-The path runs from the top's port through two buffers of the top and the hub's logic; the top's
-and the hub's netlists and parasitics are the same in both runs (the top's SPEF differs only in
-its date line), and the path's arrival differs by exactly the reference. The flat check reads the
-top's constraints on the whole flat design, so the register whose arrival the port budgets count
-from is taken over every register; with the ECO slices in place that choice moved from a hub
-register 22.9 ps before the top's mean arrival (496.8 ps) to a slice register 2.2 ps before it. Counted from near the top's mean, as the constraints page states the budget, the base misses
-by the same 9.9 ps. The hub is clocked about 9 ps before the top's mean and its own pipe-input
-budget (320 ps) does not count that, so the hub's and the top's own sign-off runs both pass while
-the flat path does not. Neither the budget nor the check was changed in this round.
+The path runs from the top's port through two buffers of the top and the hub's logic. The hub is
+clocked about 9 ps before the top's mean arrival (496.8 ps at SS), and its own pipe-input budget
+(320 ps) does not count that, so the hub's and the top's own runs pass while the flat path does
+not. The flat check first read the top's constraints on the whole flat design, whose helper took
+the budget reference over every register, the partitions' too. On the same hub and top netlists
+and parasitics (the top's SPEF of the two runs differs only in its date line) that choice moved:
+
+.. code-block:: text
+
+   base run  reference u_hub/g_pipe[0].u_egress.skid_header[13]        473.9 ps   slack +10.8 ps
+   ECO run   reference u_slice0/g_fifo[3].u_fifo.g_body[4].entry[25]   494.6 ps   slack  -9.9 ps
+
+The check now takes the reference that the top's own sign-off run wrote into its effective SDC
+for the mode and corner, as the constraints page states the budget. Neither the hub's budget nor
+the layout was changed in this round.
 
 The floorplan figures fail on the slice's starting utilization, 63.06% against 62% with 1 point
 allowed; the row stands in signoff/pending with its cause.

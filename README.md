@@ -17,12 +17,12 @@ not yet made.** The sign-off command gives SIGNOFF PASS in its whole run at `mts
 (top) and the ECO stage of commit 5c66232; the clean-checkout CI run of commit 9612fdf rebuilt
 every one of them with the same DEF checksum and passed all 41 steps. Two own checks miss, both
 in `signoff/pending`. Flat timing: the pipe inputs' paths from the top's ports into the hub miss
-setup at SS by 9.9 ps once the top's budget counts from a register near the top's mean clock
-arrival (the base's run passed only because its reference register was 22.9 ps earlier).
-Floorplan figures: the slice starts at 63.06% utilization against 62% with 1 point allowed,
-after the clock gates that the idle-power target needed. Release 1.0 (`signoff run --release` on
-each configuration after one clean-checkout `make signoff`) was not run in this round. What is
-still open is listed at the end.
+setup at SS by 12.2 ps in both revisions, once the top's budgets count from the register that the
+top's own sign-off takes for its mean clock arrival (earlier flat runs passed with a reference
+22.9 ps earlier). Floorplan figures: the slice starts at 63.06% utilization against 62% with 1
+point allowed, after the clock gates that the idle-power target needed. Release 1.0 (`signoff run
+--release` on each configuration after one clean-checkout `make signoff`) was not run in this
+round. What is still open is listed at the end.
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ layouts (`make signoff`'s list, in the ECO tree for the ECO revision).
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 22 ps | setup slack >= 0 | slice +27.7, hub +20.0, top +5.8 ps | slice +27.3 ps; ECO top run under way | whole sign-off `slack` |
 | Hold at FF, 8 ps | hold slack >= 0 | slice +11.7, hub +10.6, top +2.9 ps | slice +11.7 ps; ECO top run under way | whole sign-off `slack` |
-| Flat timing across the hierarchy | >= 0 in both modes at SS and FF | passes as run: func SS setup +10.8, hold +15.5; func FF hold 0.0 (+0.047 ps at the worst end); shift SS setup +377.6, FF hold +11.4 ps; but see below | func SS setup -9.9 ps, FAIL (in `signoff/pending`); func FF hold 0.0; shift SS passes; read on the ECO top's run while it was under way | `make flat-timing` on the whole runs |
+| Flat timing across the hierarchy | >= 0 in both modes at SS and FF | func SS setup -12.2 ps, FAIL (in `signoff/pending`), hold +18.8; func FF hold 0.0 (+0.047 ps at the worst end); shift SS setup +377.6, FF hold +11.4 ps | func SS setup -12.2 ps, FAIL, the same path; func FF hold 0.0; shift passes | `make flat-timing` on the whole runs |
 | Assign loop in one cycle, no exception | setup slack >= 0 | +49.5 ps | +45.8 ps | `make loop-slack` on the slice's whole run |
 | Throughput, random sessions | >= 3.9 copies per cycle | 4.0 | 4.0 | whole sign-off `bench`, `test=workload` |
 | Throughput, no bank conflict | >= 3.99 copies per cycle | 4.0 | 4.0 | whole sign-off `bench`, `test=peak` |
@@ -173,20 +173,20 @@ commit and the sign-off run of each file (doc/integration.rst).
 
 `signoff/pending` holds two rows, both the project's own checks.
 
-Flat timing. In the ECO revision's flat run the pipe inputs' paths from the top's ports through
-the hub to its egress registers miss setup at SS by up to 9.9 ps (`p0_hdr_ready` into
-`u_hub/g_pipe[0].u_egress.out_header[58]`). The hub and the top are the same netlists with the
-same parasitics in both revisions; the base's run passed with +10.8 ps only because the flat
-check, which reads the top's constraints on the whole flat design, took its budget reference from
-a register 22.9 ps before the top's mean clock arrival, where the ECO run's was 2.2 ps before it.
-The cause is a budget: the hub is clocked about 9 ps before the top's mean (the top hangs it on
-no delay chain), and its pipe-input budget does not count that offset. The fix (the offset in the
-hub's pipe-input budget, or a later hub clock pin) needs new layouts of the hub or the top and
-every sign-off run again; it has had no attempt yet, and the check itself should take its
-reference over the top's own registers.
+Flat timing. The pipe inputs' paths from the top's ports through the hub to its egress registers
+miss setup at SS by up to 12.2 ps in both revisions (`p0_hdr_ready` into
+`u_hub/g_pipe[0].u_egress.out_header[58]`); the func mode at FF and the shift mode pass. The hub
+is clocked about 9 ps before the top's mean clock arrival (the top hangs it on no delay chain), and
+its pipe-input budget of 320 ps does not count that offset, so the hub's and the top's own runs
+pass while the flat path does not. The flat check used to read the top's constraints on the whole
+flat design, whose helper took the budget reference over every register: the base's run passed
+with +10.8 ps from a register 22.9 ps before the top's mean, and the ECO run failed with -9.9 ps
+from one 2.2 ps before it, on the same hub and top. The check now takes the register of the top's
+own sign-off run (record S3). The fix, the offset in the hub's pipe-input budget or a later hub
+clock pin, needs new layouts of the hub or the top and every whole run again; it has had no
+attempt yet.
 
-Floorplan figures. The slice starts at 63.06%
-utilization against 62% with 1 point allowed. It started at 62.1% at RTL freeze, the outline is
+Floorplan figures. The slice starts at 63.06% utilization against 62% with 1 point allowed. It started at 62.1% at RTL freeze, the outline is
 fixed by the freeze and the lock's die goal, and the clock gates that the idle-power target needed
 added 421 cells. It has had no attempt of its own yet: a fix must take about 0.1 points of cell
 area out of the slice inside its fixed outline (area recovery in synthesis, say), which means a
@@ -196,7 +196,7 @@ new slice layout and every sign-off run again.
   `signoff run --release` on each configuration; the whole runs of this round took one to four
   hours each with two or three side by side (the hub's timing audit alone 90 minutes).
 - Flat hold at FF passes with little to spare (+0.047 ps, into the top's K registers from the
-  hub's key outputs), under the same reference as the base's setup figure above.
+  hub's key outputs).
 - The ECO slice's control mutant 93 survives: the capture of the new bit inverted, so that the
   bit follows `CTRL` before the core's capture. Neither the base runs, which the ECO
   configurations' bench runs, nor the ECO runs tried on it kill it (runs/S3-signoff.rst); a run
