@@ -9,7 +9,7 @@ used. Port formats and register behaviour are in the interface page, timing budg
 constraints page and the layout in the floorplan page.
 
 Each figure names the run record or README results row that it comes from, and the commit of the
-layouts measured. Every level of the base and the ECO slice are signed off (section Sign-off status).
+layouts measured. Every level of both revisions is signed off (section Sign-off status).
 
 Hand-off views
 --------------
@@ -507,11 +507,11 @@ Timing results
      - Run
    * - Setup slack at SS, ``func``
      - slice +27.7 ps, hub +20.0 ps, top +5.8 ps
-     - slice +27.3 ps; the ECO top's run was under way
+     - slice +27.3 ps, top +5.8 ps
      - record S3, whole sign-off of each configuration
    * - Hold slack at FF, ``func``
      - slice +11.7 ps, hub +10.6 ps, top +2.9 ps
-     - slice +11.7 ps; the ECO top's run was under way
+     - slice +11.7 ps, top +2.9 ps
      - as above
    * - Flat timing, ``func``
      - setup at SS -12.2 ps (pipe inputs into the hub), hold at FF 0.0 ps
@@ -534,11 +534,11 @@ the hub's view and the top's SDC does not see this.
 Sign-off status
 ---------------
 
-The base slice and hub on the final layouts of commit 5e6d866, the base top on commit 6b19f75
-and the ECO slice on the ECO stage of commit 5c66232 give SIGNOFF PASS in the sign-off command's
-whole run (record S3). The ECO top's whole run, on the base top's layout with the ECO slice, was
-under way when this page was written. The hand-off manifest names the run of every file. Release 1.0, with the sign-off's
-release bars, has not been run.
+Every configuration gives SIGNOFF PASS in the sign-off command's whole run (record S3): the base
+slice and hub on the final layouts of commit 5e6d866, the base top on commit 6b19f75, the ECO
+slice on the ECO stage of commit 5c66232 and the ECO top on the base top's layout with the ECO
+slice. The hand-off manifest names the run of every
+file. Release 1.0, with the sign-off's release bars, has not been run.
 
 ECO revision
 ------------

@@ -4,7 +4,7 @@ S3 Sign-off of both revisions
 The sign-off command ran whole, with ``--record``, on every configuration that ``make signoff``
 lists: the slice and the hub on their final layouts of commit 5e6d866, the top on its final
 layout of commit 6b19f75, the ECO slice on the ECO stage of commit 5c66232 (ECO-2), and the ECO
-top on the base top's layout with the ECO slice's views and GDS (its run was under way at this landing). Each partition's run said PASS
+top on the base top's layout with the ECO slice's views and GDS. Each partition's run said PASS
 before its top's ``levels`` check read it. The clean-checkout CI run of commit 9612fdf rebuilt
 the final DEF of every level, the ECO slice's too, with the same md5 as the layouts signed off
 here, so the runs stand for a clean build of those commits. The runs were not one ``make
@@ -16,7 +16,7 @@ signoff``: they ran side by side, two or three at a time, to save time.
    SIGNOFF PASS mts_hub: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS mts_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS mts_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-   mts_top_eco: whole run under way at this landing
+   SIGNOFF PASS mts_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 ``record`` is not applicable in a run that writes the record. The hub's timing audit at SS, which
 had not finished within 60 minutes in runs/S2-signoff.rst, took about 90 minutes of its
@@ -58,11 +58,11 @@ and the ECO top's DEF is a copy of the base top's.
      - 28.5
      - 30 of 30 and 16 of 20
    * - ``mts_top_eco``
-     - under way
-     -
-     -
-     -
-     -
+     - +5.8
+     - +2.9
+     - 1.24% / 0.88%
+     - 221.3 (block)
+     - 28 of 30 / 17 of 20
 
 The own checks ran on the same layouts, the ECO revision's in the ECO tree (``make
 eco-own-checks``) with the ECO slice in the base slice's places.
@@ -93,7 +93,7 @@ eco-own-checks``) with the ECO slice in the base slice's places.
    loop-slack         pass  +45.8 ps
    flat-timing        FAIL  func SS setup -12.2 hold +18.8 ps, the base's path; func FF hold 0.0,
                             shift SS setup +377.6, shift FF hold +11.4 ps pass
-   ir-sum             not run: needs the ECO top's finished run
+   ir-sum             pass  largest 1.992% VDD, 1.694% VSS
 
 Flat timing fails in the func mode at SS, by 12.2 ps of setup in both revisions:
 
@@ -134,6 +134,9 @@ the bit stays clear, and on the sign-off's mutant build ``test=eco_toggle`` and
 ``test=eco_one_session`` pass with the mutant too, because the bench accepts either value of the
 bit for keys taken between the ring write and the core's capture. A run that pins the switch to
 the capture is still needed, and the six ECO runs are not yet in the ECO configurations' bench.
+The ECO top's draw has one more survivor than the base top's, mutant 29
+(``u_slice3.u_group.g_terms[0].keys[0]`` inverted in ``keys + 3'd1``, in the logic of the new
+sequence term), which only a run with the bit set can reach; it was not tried on the ECO runs.
 
 Not run: ``signoff run --release`` on any configuration, and ``make signoff`` as one command from
 a clean checkout.

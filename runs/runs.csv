@@ -74,3 +74,5 @@ S3,2026-12-23,mts_hub,signoff,20.0,0.0,10.6,,0,29484,SIGNOFF PASS with --record 
 S3,2026-12-23,mts_top,signoff,5.8,0.0,2.9,,0,87209,SIGNOFF PASS with --record; drop 1.24%/0.88%; block 221.2 mW; flat timing passes; ir-sum largest 1.99%
 S3,2026-12-23,mts_slice_eco,signoff,27.3,0.0,11.7,,0,8981,SIGNOFF PASS with --record; frozen and goal (118 cells) pass; loop slack +45.8
 CI-4,2026-12-23,all,final,,,,,0,,clean-checkout CI of 9612fdf: 41 passed 0 failed; every final DEF has the md5 of the signed-off layouts
+S3,2026-12-23,mts_top_eco,signoff,5.8,0.0,2.9,,0,87209,SIGNOFF PASS with --record; frozen against the base top's final netlist; drop 1.24%/0.88%; block 221.3 mW; mutants 28/30 and 17/20; ir-sum largest 1.99%
+CI-5,2026-12-23,all,final,,,,,0,,clean-checkout CI of 4889962: 41 passed 0 failed

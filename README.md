@@ -10,9 +10,9 @@ bit of each slice's `CTRL` register makes drop markers take sequence numbers.
 
 ![mts_top after routing](runs/mts_top_final.png)
 
-**Status: signed off at every level of the base; the ECO top's whole run under way at this landing; release 1.0
-not yet made.** The sign-off command gives SIGNOFF PASS in its whole run at `mts_slice`,
-`mts_hub` and `mts_top` (base) and at `mts_slice_eco` (ECO revision), each run with `--record`
+**Status: SIGNOFF PASS at every level of both revisions; two own checks miss; release 1.0 not
+yet made.** The sign-off command gives SIGNOFF PASS in its whole run at `mts_slice`,
+`mts_hub` and `mts_top` (base) and at `mts_slice_eco` and `mts_top_eco` (ECO revision), each run with `--record`
 (runs/S3-signoff.rst). The layouts are the final layouts of commit 5e6d866 (partitions), 6b19f75
 (top) and the ECO stage of commit 5c66232; the clean-checkout CI run of commit 9612fdf rebuilt
 every one of them with the same DEF checksum and passed all 41 steps. Two own checks miss, both
@@ -33,8 +33,8 @@ layouts (`make signoff`'s list, in the ECO tree for the ECO revision).
 
 | Target | Limit | Base | ECO revision | Run |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 22 ps | setup slack >= 0 | slice +27.7, hub +20.0, top +5.8 ps | slice +27.3 ps; ECO top run under way | whole sign-off `slack` |
-| Hold at FF, 8 ps | hold slack >= 0 | slice +11.7, hub +10.6, top +2.9 ps | slice +11.7 ps; ECO top run under way | whole sign-off `slack` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 22 ps | setup slack >= 0 | slice +27.7, hub +20.0, top +5.8 ps | slice +27.3, top +5.8 ps | whole sign-off `slack` |
+| Hold at FF, 8 ps | hold slack >= 0 | slice +11.7, hub +10.6, top +2.9 ps | slice +11.7, top +2.9 ps | whole sign-off `slack` |
 | Flat timing across the hierarchy | >= 0 in both modes at SS and FF | func SS setup -12.2 ps, FAIL (in `signoff/pending`), hold +18.8; func FF hold 0.0 (+0.047 ps at the worst end); shift SS setup +377.6, FF hold +11.4 ps | func SS setup -12.2 ps, FAIL, the same path; func FF hold 0.0; shift passes | `make flat-timing` on the whole runs |
 | Assign loop in one cycle, no exception | setup slack >= 0 | +49.5 ps | +45.8 ps | `make loop-slack` on the slice's whole run |
 | Throughput, random sessions | >= 3.9 copies per cycle | 4.0 | 4.0 | whole sign-off `bench`, `test=workload` |
@@ -46,12 +46,12 @@ layouts (`make signoff`'s list, in the ECO tree for the ECO revision).
 | Starting utilization | slice 62%, hub 64% | slice 63.06% (62.1% at RTL freeze; in `signoff/pending`), hub 64.17% | the base's placement | `make floorplan-figures` |
 | Plain channels between slices | <= 12 um | 10.78 to 10.83 um | the base's | `make floorplan-figures` |
 | Die | about 2:1 | 416.232 x 209.52 um (1.99:1) | the base's | sign-off `goals` |
-| Static IR drop per rail | <= 3% summed over the levels (2% top, 1% a partition) | top 1.24% / 0.88%, hub 0.76% / 0.81%, slice 0.47% / 0.48% (VDD / VSS); largest sum 1.99% VDD (top and hub), 1.69% VSS | slice 0.47% / 0.48%; the ECO top's run under way | whole sign-off `ir`; `make ir-sum` |
-| Power at the workload, TT | estimate | block 221.2 mW, hub 99.0 mW, slice 28.5 mW | slice 28.5 mW; the ECO top's run under way | whole sign-off `power` |
-| Mutants caught | 85% of all, 70% of control | slice 30 of 30 and 17 of 20, hub 26 of 30 and 20 of 20, top 29 of 30 and 17 of 20 | slice 30 of 30 and 16 of 20; the ECO top's run under way | whole sign-off `mutants` |
-| Coverage | 90% of lines and branches | slice 99.1% and 97.8%, hub 99.4% and 99.3%, top 99.6% and 99.1% | slice 99.2% and 97.9%; the ECO top's run under way | whole sign-off `coverage` |
+| Static IR drop per rail | <= 3% summed over the levels (2% top, 1% a partition) | top 1.24% / 0.88%, hub 0.76% / 0.81%, slice 0.47% / 0.48% (VDD / VSS); largest sum 1.99% VDD (top and hub), 1.69% VSS | top 1.24% / 0.88%, slice 0.47% / 0.48%; largest sum 1.99% VDD, 1.69% VSS | whole sign-off `ir`; `make ir-sum` |
+| Power at the workload, TT | estimate | block 221.2 mW, hub 99.0 mW, slice 28.5 mW | block 221.3 mW, slice 28.5 mW | whole sign-off `power` |
+| Mutants caught | 85% of all, 70% of control | slice 30 of 30 and 17 of 20, hub 26 of 30 and 20 of 20, top 29 of 30 and 17 of 20 | slice 30 of 30 and 16 of 20, top 28 of 30 and 17 of 20 | whole sign-off `mutants` |
+| Coverage | 90% of lines and branches | slice 99.1% and 97.8%, hub 99.4% and 99.3%, top 99.6% and 99.1% | slice 99.2% and 97.9%, top 99.7% and 99.1% | whole sign-off `coverage` |
 | Equivalence, final netlist to RTL | proved | every level, the hub's in two steps | ECO slice in two steps (runs/L5-01-eco-equivalence.rst) | `make equiv-final-LEVEL`, `make eco-equiv-slice` |
-| DRC, LVS | no class of error beyond a stock block's | clean at every level | slice clean; the ECO top's run under way | whole sign-off `drc`, `lvs` |
+| DRC, LVS | no class of error beyond a stock block's | clean at every level | clean on both | whole sign-off `drc`, `lvs` |
 
 ## Sizes
 
@@ -167,7 +167,8 @@ netlist, since the ECO top's DEF is the base top's). The ECO top uses the ECO sl
 GDS and the base hub's; the hub's base sign-off stands for both revisions. `make handoff`
 gathers GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF at each corner and the SDC of each
 mode for every level of both revisions into `build/handoff`, with a manifest that names the
-commit and the sign-off run of each file (doc/integration.rst).
+commit and the sign-off run of each file (doc/integration.rst). On the runs of record S3 it
+gathered 66 files, with every one of the five runs saying PASS.
 
 ## Open items
 
@@ -201,7 +202,8 @@ new slice layout and every sign-off run again.
   bit follows `CTRL` before the core's capture. Neither the base runs, which the ECO
   configurations' bench runs, nor the ECO runs tried on it kill it (runs/S3-signoff.rst); a run
   that pins the switch to the capture is still to be written, and the six ECO runs are not yet in
-  the ECO configurations' bench.
+  the ECO configurations' bench. The ECO top's mutant 29, in the new sequence term, survives for
+  the same reason (28 of 30 against the base top's 29 of 30).
 - Hold buffers: the hub carries 10,695. Its pipe inputs' padding looks oversized in the
   sign-off's own timing (runs/L4-07-hold-buffers.rst), and its scan hops (about 2,000) were not
   analysed. Neither was changed, since a hub change needs the hub's and both tops' whole runs
