@@ -11,12 +11,13 @@ bit of each slice's `CTRL` register makes drop markers take sequence numbers.
 ![mts_top after routing](runs/mts_top_final.png)
 
 **Status: SIGNOFF PASS at every level of both revisions; two own checks miss; release 1.0 not
-yet made.** The sign-off command gives SIGNOFF PASS in its whole run at `mts_slice`,
-`mts_hub` and `mts_top` (base) and at `mts_slice_eco` and `mts_top_eco` (ECO revision), each run with `--record`
-(runs/S3-signoff.rst). The layouts are the final layouts of commit 5e6d866 (partitions), 6b19f75
-(top) and the ECO stage of commit 5c66232; the clean-checkout CI run of commit 9612fdf rebuilt
-every one of them with the same DEF checksum and passed all 41 steps. Two own checks miss, both
-in `signoff/pending`. Flat timing: the pipe inputs' paths from the top's ports into the hub miss
+yet made.** The sign-off command gives SIGNOFF PASS in its whole run at `mts_slice`, `mts_hub`
+and `mts_top` (base) and at `mts_slice_eco` and `mts_top_eco` (ECO revision), each run with
+`--record` (runs/S3-signoff.rst). The layouts are the final layouts of commit 5e6d866
+(partitions), 6b19f75 (top) and the ECO stage of commit 5c66232. The clean-checkout CI run of
+commit 9612fdf rebuilt every one of them with the same DEF checksum and passed all 41 steps; the
+CI run of commit 4889962 passed all 41 too. Two own checks miss, both in `signoff/pending`. Flat
+timing: the pipe inputs' paths from the top's ports into the hub miss
 setup at SS by 12.2 ps in both revisions, once the top's budgets count from the register that the
 top's own sign-off takes for its mean clock arrival (earlier flat runs passed with a reference
 22.9 ps earlier). Floorplan figures: the slice starts at 63.06% utilization against 62% with 1
@@ -187,9 +188,9 @@ own sign-off run (record S3). The fix, the offset in the hub's pipe-input budget
 clock pin, needs new layouts of the hub or the top and every whole run again; it has had no
 attempt yet.
 
-Floorplan figures. The slice starts at 63.06% utilization against 62% with 1 point allowed. It started at 62.1% at RTL freeze, the outline is
-fixed by the freeze and the lock's die goal, and the clock gates that the idle-power target needed
-added 421 cells. It has had no attempt of its own yet: a fix must take about 0.1 points of cell
+Floorplan figures. The slice starts at 63.06% utilization against 62% with 1 point allowed. It
+started at 62.1% at RTL freeze, the outline is fixed by the freeze and the lock's die goal, and
+the clock gates that the idle-power target needed added 421 cells. It has had no attempt of its own yet: a fix must take about 0.1 points of cell
 area out of the slice inside its fixed outline (area recovery in synthesis, say), which means a
 new slice layout and every sign-off run again.
 
