@@ -36,7 +36,7 @@ layout-hub layout-slice layout-top: layout-%: final-%
 # command at every level (partitions first, one at a time, because each takes tens of GB), then
 # the project's own checks; every part runs, and the target fails if any did
 SIGNOFF_CONFIGURATIONS = mts_slice mts_hub mts_top mts_slice_eco mts_top_eco
-OWN_CHECKS = scan-shift chain-lengths slvt-share idle-power flat-timing loop-slack ir-sum floorplan-figures \
+OWN_CHECKS = scan-shift chain-lengths slvt-share idle-power flat-timing flat-timing-selftest loop-slack ir-sum floorplan-figures \
 	eco-bench eco-equiv-slice eco-unchanged eco-unchanged-selftest eco-own-checks
 .PHONY: signoff signoff-levels own-checks
 signoff: gds-slice gds-hub gds-top eco-slice eco-abstract-slice eco-top

@@ -1,6 +1,6 @@
 # usage: FLAT_MODE=func FLAT_CORNER=SS FLAT_REPORT=func_SS.txt FLAT_TOP=DIR FLAT_HUB=DIR FLAT_SLICE=DIR \
-#   sta -no_init -exit scripts/flat_timing.tcl
-# each DIR is a level's sign-off output folder
+#   FLAT_SPEF=SS.spef sta -no_init -exit scripts/flat_timing.tcl
+# each DIR is a level's sign-off output folder, and FLAT_SPEF their parasitics stitched into one
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set report_file $::env(FLAT_REPORT)
@@ -66,20 +66,22 @@ if {[catch {
     link_design mts_top
     progress "linked mts_top"
 
-    set spefs [list [readable $::env(FLAT_TOP)/parasitics/$corner.spef] {}]
-    dict for {level settings} $partitions {
-        foreach instance [lindex $settings 2] {
-            lappend spefs [readable [lindex $settings 0]/parasitics/$corner.spef] $instance
+    # A name that the reader cannot place only warns, and its capacitance is lost, so every
+    # message from the reader fails the session.
+    proc read_parasitics {spef} {
+        sta::redirect_string_begin
+        set failed [catch {read_spef $spef} result]
+        set messages [sta::redirect_string_end]
+        if {$failed} {
+            error "$spef: $result"
+        }
+        if {[regexp -line {^.*(Warning|Error).*$} $messages line]} {
+            error "$spef: $line"
         }
     }
-    foreach {spef instance} $spefs {
-        if {$instance eq ""} {
-            read_spef $spef
-        } else {
-            read_spef -path $instance $spef
-        }
-        progress "read $spef $instance"
-    }
+    set spef [readable $::env(FLAT_SPEF)]
+    read_parasitics $spef
+    progress "read $spef"
 
     # The top's port budgets count from the register that the top's own sign-off run took for
     # its mean clock arrival. Left to the flat design, the constraints' helper takes the mean
@@ -152,7 +154,7 @@ if {[catch {
     }
 
     # set_load in the constraints is timed only once the top's parasitics are read again
-    read_spef [lindex $spefs 0]
+    read_parasitics $spef
 
     progress "timing"
     set setup_wns [ns [worst_slack -max]]
@@ -173,14 +175,60 @@ puts $out [format "setup_tns_ns %.4f" $setup_tns]
 puts $out [format "hold_wns_ns %.4f" $hold_wns]
 puts $out [format "hold_tns_ns %.4f" $hold_tns]
 
-# Nets that cross a partition's edge are annotated in part by each level's parasitics, so
-# the drivers that these lines count are listed in a file of their own.
-with_output_to_variable text {report_parasitic_annotation}
-puts $out $text
+# annotation
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 set file [open [file rootname $report_file].annotation w]
 puts $file $text
 close $file
+set unannotated {}
+set partial {}
+set section ""
+foreach line [split $text \n] {
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> unannotated_count]} {
+        set section unannotated
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial_count]} {
+        set section partial
+    } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> pin]} {
+        lappend unannotated $pin
+    } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> pin]} {
+        lappend partial $pin
+    } elseif {$section eq "partial" && [regexp {^  \S+$} $line]} {
+    } elseif {[string trim $line] ne ""} {
+        finish FAIL "flat timing $mode $corner: unparsed annotation line: $line"
+    }
+}
+if {![info exists unannotated_count] || ![info exists partial_count]
+    || $unannotated_count != [llength $unannotated] || $partial_count != [llength $partial]} {
+    finish FAIL "flat timing $mode $corner: the annotation report does not add up"
+}
+
+# A driver with no net on its output, or whose net reaches no other pin, has no wire to
+# annotate, so it is counted and passed. The levels hold both kinds (HB1 cells fed by a TIELO
+# cell with their output open, and in the ECO slice the unused outputs of three full adders).
+# Every other unannotated driver fails the session.
+set open_outputs 0
+set unloaded_outputs 0
+set unexplained {}
+foreach name $unannotated {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        lappend unexplained $name
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {{} NULL}} {
+        incr open_outputs
+    } elseif {[llength [get_pins -quiet -of_objects $net]] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0} {
+        incr unloaded_outputs
+    } else {
+        lappend unexplained $name
+    }
+}
+puts $out "drivers with an open output: $open_outputs"
+puts $out "drivers whose net has no load: $unloaded_outputs"
+puts $out "other unannotated drivers: [llength $unexplained] [lrange $unexplained 0 9]"
+puts $out "partially unannotated drivers: [llength $partial] [lrange $partial 0 9]"
+set missing [expr {[llength $unexplained] + [llength $partial]}]
 
 foreach {side name} {max setup min hold} {
     puts $out "worst $name endpoints"
@@ -192,7 +240,9 @@ foreach side {max min} {
     puts $out $text
 }
 
-if {$setup_wns < 0 || $hold_wns < 0} {
-    finish FAIL [format "flat timing %s %s: setup %.4f ns, hold %.4f ns" $mode $corner $setup_wns $hold_wns]
+set verdict [format "flat timing %s %s: setup %.4f ns, hold %.4f ns, %d drivers not annotated" \
+    $mode $corner $setup_wns $hold_wns $missing]
+if {$setup_wns < 0 || $hold_wns < 0 || $missing > 0} {
+    finish FAIL $verdict
 }
-finish PASS [format "flat timing %s %s: setup %.4f ns, hold %.4f ns" $mode $corner $setup_wns $hold_wns]
+finish PASS $verdict

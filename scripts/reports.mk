@@ -24,15 +24,37 @@ UTILIZATION_mts_slice ?= 62
 UTILIZATION_mts_hub ?= 64
 UTILIZATION_TOLERANCE ?= 1.0
 
-.PHONY: hold-buffers reports flat-timing loop-slack ir-sum floorplan-figures ir-sum-selftest floorplan-figures-selftest $(addprefix flat-timing-,$(FLAT_SESSIONS))
+.PHONY: hold-buffers reports flat-timing loop-slack ir-sum floorplan-figures ir-sum-selftest floorplan-figures-selftest flat-timing-selftest $(addprefix flat-timing-,$(FLAT_SESSIONS))
 reports: flat-timing loop-slack ir-sum floorplan-figures
 
+# one SPEF per corner, with the partitions' nets merged into the top's across their pins
+flat_stitch = python3 scripts/spef_stitch.py --top $(1) --partition u_hub=$(2) \
+	$(foreach index,0 1 2 3,--partition u_slice$(index)=$(3)) --out $(4) --report $(basename $(4)).txt
+
+# the stitched file is made again when the content of its inputs changes, whichever runs they come from
+.PHONY: flat-inputs-always
+$(FLAT_DIR)/stitched_%.key: flat-inputs-always
+	@mkdir -p $(FLAT_DIR)
+	md5sum $(RUN_mts_top)/parasitics/$*.spef $(RUN_mts_hub)/parasitics/$*.spef $(RUN_mts_slice)/parasitics/$*.spef \
+		scripts/spef_stitch.py > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.SECONDARY: $(FLAT_DIR)/stitched_SS.key $(FLAT_DIR)/stitched_FF.key
+$(FLAT_DIR)/stitched_%.spef: $(FLAT_DIR)/stitched_%.key
+	$(call flat_stitch,$(RUN_mts_top)/parasitics/$*.spef,$(RUN_mts_hub)/parasitics/$*.spef,$(RUN_mts_slice)/parasitics/$*.spef,$(basename $@).partial.spef) || { tail -1 $(basename $@).partial.txt; exit 1; }
+	mv $(basename $@).partial.txt $(basename $@).txt
+	mv $(basename $@).partial.spef $@
+
+$(foreach session,$(FLAT_SESSIONS),$(eval flat-timing-$(session): $(FLAT_DIR)/stitched_$(word 2,$(subst _, ,$(session))).spef))
+
 # a session that fails leaves its verdict in its file, and the summary judges all four
+flat_session = FLAT_MODE=$(word 1,$(subst _, ,$(1))) FLAT_CORNER=$(word 2,$(subst _, ,$(1))) FLAT_REPORT=$(2)/$(1).txt \
+	FLAT_TOP=$(RUN_mts_top) FLAT_HUB=$(RUN_mts_hub) FLAT_SLICE=$(RUN_mts_slice) FLAT_SPEF=$(3) \
+	$(REPORT_STA) scripts/flat_timing.tcl > $(2)/$(1).log 2>&1
+
 $(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%:
 	@mkdir -p $(FLAT_DIR)
-	-FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$(FLAT_DIR)/$*.txt \
-		FLAT_TOP=$(RUN_mts_top) FLAT_HUB=$(RUN_mts_hub) FLAT_SLICE=$(RUN_mts_slice) \
-		$(REPORT_STA) scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1
+	-$(call flat_session,$*,$(FLAT_DIR),$(FLAT_DIR)/stitched_$(word 2,$(subst _, ,$*)).spef)
 
 flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
 	{ for session in $(FLAT_SESSIONS); do tail -1 $(FLAT_DIR)/$$session.txt 2>/dev/null || echo "FAIL flat timing $$session did not run"; done; \
@@ -87,6 +109,22 @@ floorplan-figures-selftest:
 	! { $(call floorplan_figures,$(REPORTS_DIR)/floorplan_selftest,$(REPORTS_DIR)/floorplan_selftest/mts_top.def); }
 	grep -q '^FAIL the channel east of u_slice2 ' $(REPORTS_DIR)/floorplan_selftest/floorplan_figures.txt
 	@echo "floorplan-figures-selftest: the channel check failed on the moved slice, as it must"
+
+# failure test: the slice's port net of clk is left out, so the slice's clock root has no
+# parasitics in u_slice0 to u_slice3
+FLAT_SELFTEST_DIR = $(REPORTS_DIR)/flat_selftest
+
+flat-timing-selftest:
+	rm -rf $(FLAT_SELFTEST_DIR) && mkdir -p $(FLAT_SELFTEST_DIR)
+	awk '/^\*NAME_MAP/ { names = 1 } /^\*PORTS/ { names = 0 } names && $$2 == "clk" { port = $$1 } \
+		/^\*D_NET/ { skip = ($$2 == port) } !skip { print } /^\*END/ { skip = 0 }' \
+		$(RUN_mts_slice)/parasitics/SS.spef > $(FLAT_SELFTEST_DIR)/mts_slice_SS.spef
+	! grep -q '^\*P clk ' $(FLAT_SELFTEST_DIR)/mts_slice_SS.spef
+	$(call flat_stitch,$(RUN_mts_top)/parasitics/SS.spef,$(RUN_mts_hub)/parasitics/SS.spef,$(FLAT_SELFTEST_DIR)/mts_slice_SS.spef,$(FLAT_SELFTEST_DIR)/stitched_SS.spef)
+	grep -q '^no port net for u_slice0:clk ' $(FLAT_SELFTEST_DIR)/stitched_SS.txt
+	-$(call flat_session,func_SS,$(FLAT_SELFTEST_DIR),$(FLAT_SELFTEST_DIR)/stitched_SS.spef)
+	tail -1 $(FLAT_SELFTEST_DIR)/func_SS.txt | grep -q '^FAIL flat timing func SS: .*, [1-9][0-9]* drivers not annotated$$'
+	@echo "flat-timing-selftest: the session failed on the missing port net, as it must"
 
 # hold buffers of each level's final layout, by the path that they delay
 hold-buffers:
