@@ -76,3 +76,4 @@ S3,2026-12-23,mts_slice_eco,signoff,27.3,0.0,11.7,,0,8981,SIGNOFF PASS with --re
 CI-4,2026-12-23,all,final,,,,,0,,clean-checkout CI of 9612fdf: 41 passed 0 failed; every final DEF has the md5 of the signed-off layouts
 S3,2026-12-23,mts_top_eco,signoff,5.8,0.0,2.9,,0,87209,SIGNOFF PASS with --record; frozen against the base top's final netlist; drop 1.24%/0.88%; block 221.3 mW; mutants 28/30 and 17/20; ir-sum largest 1.99%
 CI-5,2026-12-23,all,final,,,,,0,,clean-checkout CI of 4889962: 41 passed 0 failed
+L4-08,2026-12-23,all,flat,5.3,0.0,2.9,,,,flat timing on parasitics stitched across the partitions' edges (sign-off runs of S3): func SS setup +5.3 (was -12.2 with per-level reads); func FF hold +2.9; both revisions pass all four sessions
