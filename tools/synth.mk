@@ -4,6 +4,10 @@ GATESYN ?= gatesyn
 SYNTH_THREADS ?= 4
 BUILD_DIR ?= build
 
+# the slice is mapped at high effort, best of four draws, so that it starts within a point of
+# its 62% utilization in the outline that was fixed before the idle-power clock gates were added
+SYNTH_OPTIONS_mts_slice ?= -effort high -tries 4
+
 COMMON_RTL := $(sort $(wildcard rtl/common/*.v))
 HUB_RTL := $(sort $(wildcard rtl/hub/*.v))
 SLICE_RTL := $(sort $(wildcard rtl/slice/*.v))
@@ -40,6 +44,7 @@ define run_synth
 	@rm -rf $(@D)/stages
 	@SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(@D)' \
 	SYNTH_PARAMS='$(4)' SYNTH_BLACKBOX='$(5)' SYNTH_BLOCK_LIBS='$(6)' SYNTH_THREADS='$(SYNTH_THREADS)' \
+	SYNTH_OPTIONS='$(SYNTH_OPTIONS_$(1))' \
 	$(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -o 'FLOW-04[012]\] .*' $(@D)/synth.log | sed 's/^/estimate      /' >> $(@D)/$(1).summary.txt
 	@cat $(@D)/$(1).summary.txt
@@ -56,14 +61,14 @@ $(BUILD_DIR)/mts_hub/synth/mts_hub.v: $(BUILD_DIR)/mts_hub/synth/inputs.sha256
 	$(call run_synth,mts_hub,$(HUB_FILES),constraints/mts_hub.sdc,,,)
 
 $(BUILD_DIR)/mts_slice/synth/inputs.sha256: FORCE
-	$(call synth_inputs,$(SLICE_FILES) constraints/mts_slice.sdc,slice)
+	$(call synth_inputs,$(SLICE_FILES) constraints/mts_slice.sdc,slice $(SYNTH_OPTIONS_mts_slice))
 
 $(BUILD_DIR)/mts_slice/synth/mts_slice.v: $(BUILD_DIR)/mts_slice/synth/inputs.sha256
 	$(call run_synth,mts_slice,$(SLICE_FILES),constraints/mts_slice.sdc,,,)
 
 # the smallest sizing of the slice, for its cell count only
 $(BUILD_DIR)/mts_slice/synth_lanes2/inputs.sha256: FORCE
-	$(call synth_inputs,$(SLICE_FILES) constraints/mts_slice.sdc,slice LANES=2)
+	$(call synth_inputs,$(SLICE_FILES) constraints/mts_slice.sdc,slice LANES=2 $(SYNTH_OPTIONS_mts_slice))
 
 $(BUILD_DIR)/mts_slice/synth_lanes2/mts_slice.v: $(BUILD_DIR)/mts_slice/synth_lanes2/inputs.sha256
 	$(call run_synth,mts_slice,$(SLICE_FILES),constraints/mts_slice.sdc,LANES=2,,)

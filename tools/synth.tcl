@@ -77,7 +77,7 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
-synthesize -stages $out/stages
+synthesize -stages $out/stages {*}[setting SYNTH_OPTIONS]
 
 report_results > $out/$top.results.txt
 report_cell_usage > $out/$top.cells.txt
