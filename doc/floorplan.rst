@@ -19,7 +19,7 @@ route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the power grid.
      - 94.77 x 94.77
      - 92.61 x 92.61
      - 8 ``fakeregfile_128x64``
-     - 62.1% at RTL freeze, 63.06% now (target 62%)
+     - 61.91% (target 62%)
    * - ``mts_hub``
      - 413.64 x 71.28
      - 411.48 x 69.12
@@ -31,9 +31,9 @@ route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the power grid.
      - the hub and four copies of the slice
      - 78.2% (partitions counted as macros)
 
-The outlines were fixed at RTL freeze. The clock gates added afterwards for the idle power took
-the slice 421 cells further, so it now starts at 63.06%, outside the 1 point that the floorplan
-figures allow (``make floorplan-figures`` on the layouts of commit 5e6d866).
+The outlines were fixed at RTL freeze. The slice is mapped at high effort, the best of four
+draws, because at the default effort it starts at 63.06% once the clock gates for the idle power
+are in, outside the 1 point that the floorplan figures allow (runs/L4-09-slice-start.rst).
 
 Utilization is the area of the cells, taps and macros over the core, counted after every flop
 has become a scan flop (``SDFHx1`` is 0.3645 um2 against 0.2916 um2 for ``DFFHQNx1``). The
@@ -100,7 +100,7 @@ two core margins of 1.296 um. With the strips fixed, a 2:1 die leaves the slice'
 only free choice. Writing the slice die as ``w`` by ``h`` (each 2.16 um more than its core), the
 conditions are ``4w + 36.72 = 2 (114.75 + h)`` and ``(w - 2.16)(h - 2.16) = 8,589``, which give
 ``w = 94.8`` and ``h = 94.9``. A square core of 92.61 um (343 rows, 1,715 sites) holds the
-slice at 62.1%, and the die comes out at 416.232 by 209.52 um, 1.99 to 1. The hub's width is the
+slice's 5,325 um2 of that time at 62.1%, and the die comes out at 416.232 by 209.52 um, 1.99 to 1. The hub's width is the
 top's core width, and its height follows from its area as in the table.
 
 In the routed top about 870 signal wires cross the middle of the spine (332 on M2, 312 on M4 and

@@ -88,11 +88,11 @@ Block ports
 -----------
 
 Every port budget counts from the mean clock arrival at the level's own registers. At the top
-that is the mean late arrival of ``clk`` at the top's registers, 496.8 ps after the ``clk`` pin at
-SS in the final stage of the top's layout of commit 6b19f75. Every input is taken as driven by a
+that is the mean late arrival of ``clk`` at the top's registers, 510.2 ps after the ``clk`` pin at
+SS in the final stage of the top's layout of commit 24fdf27. Every input is taken as driven by a
 ``BUFx2_ASAP7_75t_L`` and every output as loading 5 fF. Minimum delays are 0.
 
-.. list-table:: Ports of ``mts_top`` (pins as placed in the layout of commit 6b19f75)
+.. list-table:: Ports of ``mts_top`` (pins as placed in the layout, the same since commit 6b19f75)
    :header-rows: 1
 
    * - Ports
@@ -250,12 +250,10 @@ because the flat design launches from the top's registers earlier than a partiti
 assumes. Between two ring nodes the top's wire has 822 ps of the 8 ns ring cycle.
 
 The top meets these budgets as follows. Its sign-off timing, with each partition as its Liberty
-view, gives +5.8 ps of setup slack at SS and +2.9 ps of hold slack at FF (record S3, whole
-sign-off of commit 6b19f75). Flat timing of the three levels, with their final netlists and the
-sign-off's parasitics, meets setup at SS and hold at FF (0.0 ps) in the ``func`` mode on every path but the pipe inputs into the hub, which miss setup by 12.2 ps
-(section Timing results). The worst hold end, +0.047 ps, is a path from the hub's key outputs into the top's K
-registers (``u_spine_hub.g_key[3]``). The ``shift`` mode passes with +377.6 ps of setup slack and
-+11.4 ps of hold slack (record S3).
+view, gives +4.6 ps of setup slack at SS and +1.9 ps of hold slack at FF (record S4, whole
+sign-off of commit 24fdf27). Flat timing of the three levels, with their final netlists and the
+sign-off's parasitics stitched across the partitions' pins, gives setup at SS +4.5 ps and hold at FF +1.2 ps in the ``func`` mode
+and +420.9 ps of setup and +8.9 ps of hold in the ``shift`` mode (record S4).
 
 Clock latencies and delay chains
 --------------------------------
@@ -277,15 +275,15 @@ mean late latency of its ``clk`` registers behind its clock pin:
      - 218.9
      - final layout of commit 5e6d866
    * - ``mts_slice``, base
-     - 245.0
-     - 181.3
-     - 145.2
-     - final layout of commit 5e6d866
+     - 234.6
+     - 176.2
+     - 143.0
+     - final layout of commit 24fdf27
    * - ``mts_slice``, ECO
-     - 245.1
-     - 181.4
-     - 145.3
-     - ECO stage on that layout (run ECO-2)
+     - 234.8
+     - 176.4
+     - 143.1
+     - ECO stage on that layout (run ECO-3)
 
 The top's tree builder balances a partition by the earliest sink of its view, while the budgets
 count from the mean at the registers. The top therefore hangs each partition's ``clk`` pin on its
@@ -295,7 +293,7 @@ partition's latency equals the mean late arrival at the top's own registers. The
 sizes the chains again on the routed tree with extracted parasitics, and rounds each towards the
 shorter chain (the floorplan page, section Clock trees).
 
-.. list-table:: Delay chains of the top, final stage of commit 6b19f75, late arrivals at SS
+.. list-table:: Delay chains of the top, final stage of commit 24fdf27, late arrivals at SS
    :header-rows: 1
 
    * - Partition
@@ -304,24 +302,28 @@ shorter chain (the floorplan page, section Clock trees).
      - Top's registers, mean (ps)
    * - ``u_hub``
      - none, the pin is on a leaf buffer of its own
-     - 487.7
-     - 496.8
+     - 493.8
+     - 510.2
    * - ``u_slice0``
-     - one buffer (``clkbuf_block_u_slice0_0``)
-     - 492.9
-     - 496.8
+     - none
+     - 484.8
+     - 510.2
    * - ``u_slice1``
      - one buffer
-     - 493.8
-     - 496.8
+     - 520.9
+     - 510.2
    * - ``u_slice2``
      - one buffer
-     - 493.9
-     - 496.8
+     - 518.3
+     - 510.2
    * - ``u_slice3``
-     - one buffer
-     - 500.0
-     - 496.8
+     - none
+     - 485.7
+     - 510.2
+
+A chain buffer adds about 65 ps at the final stage, so the rounding leaves the slices between
+25 ps before and 11 ps after the top's mean. The top's sign-off and flat timing both pass with
+these offsets.
 
 The chains are part of the top's netlist and layout. The partitions' ``ring_clk`` pins hang on
 leaf buffers of the top's ``ring_clk`` tree, without chains.
@@ -389,9 +391,9 @@ points down, and the chip's own drop to those points comes on top of it.
      - Run
    * - ``mts_top``
      - 2%
-     - 1.24
-     - 0.88
-     - record S3, whole sign-off of commit 6b19f75
+     - 1.00
+     - 0.92
+     - record S4, whole sign-off of commit 24fdf27
    * - ``mts_hub``
      - 1%
      - 0.76
@@ -399,26 +401,27 @@ points down, and the chip's own drop to those points comes on top of it.
      - record S3, whole sign-off of commit 5e6d866
    * - ``mts_slice``
      - 1%
-     - 0.47
+     - 0.54
      - 0.48
-     - record S3, whole sign-off of commit 5e6d866
+     - record S4, whole sign-off of commit 24fdf27
    * - largest sum along a path (top and hub)
      - 3%
-     - 2.00
-     -
-     - ``make ir-sum`` on these runs, record S3
+     - not run
+     - 
+     - ``make ir-sum`` on these runs, record S4
 
-The power at the sustained workload, at TT with extracted parasitics, is 221.2 mW for the whole
-block, of which 99.0 mW is the hub and 28.5 mW each slice (record S3, whole runs of the partitions
-on commit 5e6d866 and of the top on commit 6b19f75). The macros' clock power in these
+The power at the sustained workload, at TT with extracted parasitics, is 99.0 mW for the hub
+(record S3) and 28.4 mW for each slice (record S4, commit 24fdf27). The whole block's figure comes
+from the top's whole run, which did not finish on commit 24fdf27 in this round; it was 221.2 mW
+on the layouts of record S3. The macros' clock power in these
 figures is counted from their typical model, so they are estimates.
 
 The data sheet quotes idle power. Idle standard-cell power, with the clocks running and no
-copies, is 13.1% of the standard-cell power at the sustained workload, against a limit of 15%
-(``make idle-power``, record L4-04 and the README results table, layouts of commit 5e6d866). The
+copies, is 12.8% of the standard-cell power at the sustained workload, against a limit of 15%
+(``make idle-power`` on the layouts of commit 24fdf27, record S4). The
 figure leaves out the SRAM macros and, at the top, the partitions.
 
-.. list-table:: Idle and workload standard-cell power at TT (record L4-04, commit 5e6d866)
+.. list-table:: Idle and workload standard-cell power at TT (record S4, commit 24fdf27)
    :header-rows: 1
 
    * - Level
@@ -426,21 +429,21 @@ figure leaves out the SRAM macros and, at the top, the partitions.
      - Workload (mW)
      - Ratio
    * - ``mts_slice``, each
-     - 0.533
-     - 7.930
-     - 6.7%
+     - 0.483
+     - 7.77 to 7.83
+     - 6.2%
    * - ``mts_hub``
      - 4.962
      - 31.290
      - 15.9%
    * - ``mts_top``, own cells
-     - 2.262
-     - 8.345
-     - 27.1%
+     - 2.097
+     - 7.908
+     - 26.5%
    * - block
-     - 9.357
-     - 71.430
-     - 13.1%
+     - 8.992
+     - 70.354
+     - 12.8%
 
 Scan
 ----
@@ -490,10 +493,9 @@ the scan flops have only an inverted output.
      - ``ring_clk``
      - 82
 
-The chains in the table are those stitched in the final layouts of commit 5e6d866 (hub and
-slice) and 6b19f75 (top). The longest chain has 917 flops, and every one of the 74 chains shifts
-in simulation (``make chain-lengths`` and ``make scan-shift``, README results table,
-clean-checkout CI run of commit 09ae8fd).
+The chains in the table are those stitched in the final layouts of commit 5e6d866 (hub) and
+24fdf27 (slice and top). The longest chain has 917 flops, and every one of the 74 chains shifts
+in simulation (``make chain-lengths`` and ``make scan-shift`` on those layouts, record S4).
 
 Timing results
 --------------
@@ -506,39 +508,36 @@ Timing results
      - ECO revision
      - Run
    * - Setup slack at SS, ``func``
-     - slice +27.7 ps, hub +20.0 ps, top +5.8 ps
-     - slice +27.3 ps, top +5.8 ps
-     - record S3, whole sign-off of each configuration
+     - slice +23.3 ps, hub +20.0 ps, top +4.6 ps
+     - slice +12.1 ps, top +4.6 ps
+     - record S4, whole sign-off of each configuration
    * - Hold slack at FF, ``func``
-     - slice +11.7 ps, hub +10.6 ps, top +2.9 ps
-     - slice +11.7 ps, top +2.9 ps
+     - slice +11.4 ps, hub +10.6 ps, top +1.9 ps
+     - slice +11.4 ps, top +1.9 ps
      - as above
    * - Flat timing, ``func``
-     - setup at SS -12.2 ps (pipe inputs into the hub), hold at FF 0.0 ps
-     - setup at SS -12.2 ps on the same path, hold at FF 0.0 ps
-     - ``make flat-timing`` on the whole runs, record S3
+     - setup at SS +4.5 ps and hold at FF +1.2 ps
+     - setup at SS +4.5 ps, hold at FF +1.2 ps
+     - ``make flat-timing`` on the whole runs, record S4
    * - Assign loop in one cycle, setup slack at SS
-     - +49.5 ps
-     - +45.8 ps
-     - ``make loop-slack`` on the slice's whole run, record S3
+     - +34.4 ps
+     - +32.7 ps
+     - ``make loop-slack`` on the slice's whole run, record S4
 
 The assign loop is closed in one cycle without an exception, and its figure is the slack of the
 loop's worst path in the slice's sign-off timing.
 
 The pipe inputs pass the top unregistered, so their paths into the hub are timed whole only in
-flat timing. The hub is clocked about 9 ps before the top's mean arrival, and its pipe-input
-budget does not count that offset: counted from the top's mean, as the port budgets are stated,
-these paths miss setup at SS by up to 12.2 ps (record S3). Integration that times the block with
-the hub's view and the top's SDC does not see this.
+flat timing, which reads the levels' parasitics stitched across the partitions' pins
+(runs/L4-08-flat-parasitics.rst).
 
 Sign-off status
 ---------------
 
-Every configuration gives SIGNOFF PASS in the sign-off command's whole run (record S3): the base
-slice and hub on the final layouts of commit 5e6d866, the base top on commit 6b19f75, the ECO
-slice on the ECO stage of commit 5c66232 and the ECO top on the base top's layout with the ECO
-slice. The hand-off manifest names the run of every
-file. Release 1.0, with the sign-off's release bars, has not been run.
+Every configuration gives SIGNOFF PASS in the sign-off command's whole run (record S4): the base
+hub on the final layout of commit 5e6d866 (its run of record S3), the base slice and top, the ECO
+slice and the ECO top on the layouts of commit 24fdf27. The hand-off manifest names the run of
+every file. Release 1.0, with the sign-off's release bars, has not been run.
 
 ECO revision
 ------------
@@ -553,8 +552,8 @@ Only the slice changes. Floorplan, macros, partition pins, the hub, the top and 
 are frozen, so the block's outline, pins, LEF abstract, top netlist and delay chains are those of
 the base. The hub is identical in both revisions, and its base sign-off stands for both. The ECO
 slice keeps the cell name ``mts_slice`` and its pins, and its Liberty views differ slightly from
-the base's. Its latency behind the clock pin is 0.1 ps later at every corner, so the top's delay
-chains stay as they are.
+the base's. Its latency behind the clock pin is 0.1 to 0.2 ps later at every corner, so the top's
+delay chains stay as they are.
 
 .. list-table:: What differs for integration
    :header-rows: 1
@@ -571,28 +570,28 @@ chains stay as they are.
      - at most a quarter of ``clk``
      - also at least 100 MHz
      - interface page
-   * - Flops on slice chain 1 (top ports 41, 48, 55, 62)
+   * - Flops on slice chain 0 (top ports 40, 47, 54, 61)
      - 785
      - 786, with the new flop ``u_control.drop_numbering``
-     - ECO-2, on the base of commit 5e6d866
+     - ECO-3, on the base of commit 24fdf27
    * - Slice cells added, removed, moved, resized
      -
-     - 114, 24, 4, 17
-     - ECO-2
+     - 146, 24, 24, 36
+     - ECO-3
    * - Slice setup at SS, hold at FF
-     - +27.7 ps, +11.7 ps
-     - +27.3 ps, +11.7 ps
-     - record S3
+     - +23.3 ps, +11.4 ps
+     - +12.1 ps, +11.4 ps
+     - record S4
    * - Assign loop setup slack at SS
-     - +49.5 ps
-     - +45.8 ps
-     - record S3
+     - +34.4 ps
+     - +32.7 ps
+     - record S4
    * - Idle standard-cell power
-     - 13.1%
-     - 13.1% with the bit clear, 13.0% with it set
-     - ``make eco-own-checks``, record S3
+     - 12.8%
+     - 12.8% with the new bit clear, 12.8% with it set
+     - ``make eco-own-checks``, record S4
 
 The lower bound on ``ring_clk`` exists because the slice's ``init_done`` does not wait for its own
 configuration reload, and the reload must reach the core before the first group is numbered (the
 specification, section Drop numbering). Test patterns of the slice differ between the revisions
-because of the new flop on chain 1.
+because of the new flop on chain 0.

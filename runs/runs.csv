@@ -77,3 +77,10 @@ CI-4,2026-12-23,all,final,,,,,0,,clean-checkout CI of 9612fdf: 41 passed 0 faile
 S3,2026-12-23,mts_top_eco,signoff,5.8,0.0,2.9,,0,87209,SIGNOFF PASS with --record; frozen against the base top's final netlist; drop 1.24%/0.88%; block 221.3 mW; mutants 28/30 and 17/20; ir-sum largest 1.99%
 CI-5,2026-12-23,all,final,,,,,0,,clean-checkout CI of 4889962: 41 passed 0 failed
 L4-08,2026-12-23,all,flat,5.3,0.0,2.9,,,,flat timing on parasitics stitched across the partitions' edges (sign-off runs of S3): func SS setup +5.3 (was -12.2 with per-level reads); func FF hold +2.9; both revisions pass all four sessions
+L4-09,2026-12-23,mts_slice,floorplan,,,,,,5408,start 63.06% at the default mapping effort; high effort 62.70%; maximum effort 62.19% (final setup +3.3 in the flow); high effort best of four 61.91%
+L4-09,2026-12-23,mts_slice,final,22.9,0.0,11.3,,0,,slice mapped at high effort best of four: start 61.91%; final 66.65%
+ECO-3,2026-12-23,mts_slice_eco,final,-1.6,-1.6,11.4,,0,,ECO stage on the base mapped at high effort: 12 registers changed; 146 added 24 removed 24 moved 36 resized (170 of 250); repair stopped at -1.6 in the flow's figure (sign-off +12.1)
+S4,2026-12-23,mts_slice,signoff,23.3,0.0,11.4,,0,8981,SIGNOFF PASS with --record; drop 0.54%/0.48%; 28.4 mW; loop slack +34.4
+S4,2026-12-23,mts_slice_eco,signoff,12.1,0.0,11.4,,0,8981,SIGNOFF PASS with --record; frozen and goal (170 cells) pass; loop slack +32.7; mutants 30/30 and 16/20
+S4,2026-12-23,mts_top,signoff,4.6,0.0,1.9,,0,87209,first attempt FAIL on drc and levels (hub GDS streamed with wrong LEF paths); next run 28 of 29 (levels took the ECO slice's run; configuration now names the slice's run; --only levels passes); run again not finished
+S4,2026-12-23,all,flat,4.5,0.0,1.2,,,,flat timing on the S4 layouts with stitched parasitics: func SS +4.5 hold +23.1; func FF hold +1.2; shift SS +420.9 hold +29.6; shift FF hold +8.9

@@ -32,19 +32,19 @@ mts_slice,bench_peak_latency_cycles,17
 mts_slice,bench_single_slice_copies_per_cycle,1
 mts_slice,bench_workload_end_ns,2304
 mts_slice,bench_workload_start_ns,452
-mts_slice,cell_area_um2,3575.12
+mts_slice,cell_area_um2,3423.11
 mts_slice,core_area_um2,8576.61
 mts_slice,die_area_um2,8981.35
-mts_slice,excepted_endpoints,11928
+mts_slice,excepted_endpoints,11924
 mts_slice,exceptions,14
-mts_slice,hold_slack_ns,0.011728
+mts_slice,hold_slack_ns,0.011436
 mts_slice,max_delays_ns,0.7407
 mts_slice,period_ns,0.7407
-mts_slice,power_mw,28.5202
-mts_slice,setup_slack_ns,0.027675
-mts_slice,synth_cells,20709
-mts_slice,timed_endpoints,21326
-mts_slice,wire_length_um,216588
+mts_slice,power_mw,28.3637
+mts_slice,setup_slack_ns,0.023295
+mts_slice,synth_cells,19650
+mts_slice,timed_endpoints,21324
+mts_slice,wire_length_um,204959
 mts_slice_eco,bench_copies_per_cycle,4
 mts_slice_eco,bench_cycles,3818
 mts_slice_eco,bench_idle_cycles,2000
@@ -55,20 +55,20 @@ mts_slice_eco,bench_peak_latency_cycles,17
 mts_slice_eco,bench_single_slice_copies_per_cycle,1
 mts_slice_eco,bench_workload_end_ns,2304
 mts_slice_eco,bench_workload_start_ns,452
-mts_slice_eco,cell_area_um2,3582.98
-mts_slice_eco,cells_added_or_moved,118
+mts_slice_eco,cell_area_um2,3436.68
+mts_slice_eco,cells_added_or_moved,170
 mts_slice_eco,core_area_um2,8576.61
 mts_slice_eco,die_area_um2,8981.35
-mts_slice_eco,excepted_endpoints,11932
+mts_slice_eco,excepted_endpoints,11928
 mts_slice_eco,exceptions,14
-mts_slice_eco,hold_slack_ns,0.011728
+mts_slice_eco,hold_slack_ns,0.011436
 mts_slice_eco,max_delays_ns,0.7407
 mts_slice_eco,period_ns,0.7407
-mts_slice_eco,power_mw,28.5367
-mts_slice_eco,setup_slack_ns,0.027304
-mts_slice_eco,synth_cells,20385
-mts_slice_eco,timed_endpoints,21330
-mts_slice_eco,wire_length_um,217681
+mts_slice_eco,power_mw,28.3898
+mts_slice_eco,setup_slack_ns,0.012106
+mts_slice_eco,synth_cells,19720
+mts_slice_eco,timed_endpoints,21328
+mts_slice_eco,wire_length_um,206661
 mts_top,bench_copies_per_cycle,4
 mts_top,bench_cycles,3818
 mts_top,bench_idle_cycles,2000

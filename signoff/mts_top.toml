@@ -48,6 +48,8 @@ lib = { slow = "build/mts_hub/mts_hub_ss.lib", typical = "build/mts_hub/mts_hub_
 name = "mts_slice"
 lef = "build/mts_slice/mts_slice.lef"
 gds = "build/mts_slice/6_final.gds"
+# the ECO slice's run stands beside this one under build/signoff, with the same cell name
+report = "build/signoff/mts_slice/report.json"
 lib = { slow = "build/mts_slice/mts_slice_ss.lib", typical = "build/mts_slice/mts_slice_tt.lib", fast = "build/mts_slice/mts_slice_ff.lib" }
 
 # memories inside the partitions

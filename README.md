@@ -10,47 +10,44 @@ bit of each slice's `CTRL` register makes drop markers take sequence numbers.
 
 ![mts_top after routing](runs/mts_top_final.png)
 
-**Status: SIGNOFF PASS at every level of both revisions; two own checks miss; release 1.0 not
-yet made.** The sign-off command gives SIGNOFF PASS in its whole run at `mts_slice`, `mts_hub`
-and `mts_top` (base) and at `mts_slice_eco` and `mts_top_eco` (ECO revision), each run with
-`--record` (runs/S3-signoff.rst). The layouts are the final layouts of commit 5e6d866
-(partitions), 6b19f75 (top) and the ECO stage of commit 5c66232. The clean-checkout CI run of
-commit 9612fdf rebuilt every one of them with the same DEF checksum and passed all 41 steps; the
-CI run of commit 4889962 passed all 41 too. Two own checks miss, both in `signoff/pending`. Flat
-timing: the pipe inputs' paths from the top's ports into the hub miss
-setup at SS by 12.2 ps in both revisions, once the top's budgets count from the register that the
-top's own sign-off takes for its mean clock arrival (earlier flat runs passed with a reference
-22.9 ps earlier). Floorplan figures: the slice starts at 63.06% utilization against 62% with 1
-point allowed, after the clock gates that the idle-power target needed. Release 1.0 (`signoff run
---release` on each configuration after one clean-checkout `make signoff`) was not run in this
-round. What is still open is listed at the end.
+**Status: the slice and the ECO slice are signed off on new layouts and the hub on its record S3 run, while the top's and the ECO top's whole runs on the new layouts did not finish in this session; release 1.0 not yet made.** The slice is now mapped at high effort, which
+starts it at 61.91% in its fixed outline (runs/L4-09-slice-start.rst), so the slice, the ECO stage
+on it (ECO-3), the top and the ECO top were laid out again on commit 24fdf27. The hub's layout is
+that of commit 5e6d866 byte for byte, and its whole run of record S3 stands. The sign-off command
+gives SIGNOFF PASS in its whole run, with `--record`, at `mts_slice` and `mts_slice_eco` on these
+layouts (runs/S4-signoff.rst). The top's whole run passed 28 of its 29 checks and failed `levels` on a fault of its configuration, since fixed (runs/S4-signoff.rst); its next whole run had passed 25 checks, timing among them, when the session's time ran out. The ECO top's whole run had passed 19 of its 30 checks (timing, frozen, LVS and routing among them) when the
+session's time ran out, and is to be run again. Flat timing reads the partitions' nets stitched
+into the top's and passes (runs/L4-08-flat-parasitics.rst). `signoff/pending` is empty. Release
+1.0 (`signoff run --release` on each configuration after one clean-checkout `make signoff`) was
+not run in this round. What is still open is listed at the end.
 
 ## Targets and results
 
-"Whole sign-off" is the sign-off command's whole run (record S3): base partitions on commit
-5e6d866, base top on 6b19f75 with those partitions, ECO slice on the ECO stage of commit 5c66232,
-ECO top on the base top's layout with the ECO slice and the base hub. Own checks ran on the same
-layouts (`make signoff`'s list, in the ECO tree for the ECO revision).
+"Whole sign-off" is the sign-off command's whole run (record S4): slice, top, ECO slice and ECO
+top on the layouts of commit 24fdf27, hub on its layout of commit 5e6d866 with its run of record
+S3. The top's figures are those of its run that failed only `levels`, and the ECO top's those of
+the checks that its unfinished run had passed. Own checks ran on the same layouts (`make
+signoff`'s list, in the ECO tree for the ECO revision).
 
 | Target | Limit | Base | ECO revision | Run |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 22 ps | setup slack >= 0 | slice +27.7, hub +20.0, top +5.8 ps | slice +27.3, top +5.8 ps | whole sign-off `slack` |
-| Hold at FF, 8 ps | hold slack >= 0 | slice +11.7, hub +10.6, top +2.9 ps | slice +11.7, top +2.9 ps | whole sign-off `slack` |
-| Flat timing across the hierarchy | >= 0 in both modes at SS and FF | func SS setup -12.2 ps, FAIL (in `signoff/pending`), hold +18.8; func FF hold 0.0 (+0.047 ps at the worst end); shift SS setup +377.6, FF hold +11.4 ps | func SS setup -12.2 ps, FAIL, the same path; func FF hold 0.0; shift passes | `make flat-timing` on the whole runs |
-| Assign loop in one cycle, no exception | setup slack >= 0 | +49.5 ps | +45.8 ps | `make loop-slack` on the slice's whole run |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 22 ps | setup slack >= 0 | slice +23.3, hub +20.0, top +4.6 ps | slice +12.1, top +4.6 ps | whole sign-off `slack` |
+| Hold at FF, 8 ps | hold slack >= 0 | slice +11.4, hub +10.6, top +1.9 ps | slice +11.4, top +1.9 ps | whole sign-off `slack` |
+| Flat timing across the hierarchy | >= 0 in both modes at SS and FF | func SS setup +4.5, hold +23.1; func FF hold +1.2 ps (into the top's K registers); shift SS setup +420.9, shift FF hold +8.9 ps | func SS setup +4.5, hold +23.1 ps; shift SS setup +420.9, shift FF hold +8.9 ps; func FF +1.2 ps | `make flat-timing` on the whole runs |
+| Assign loop in one cycle, no exception | setup slack >= 0 | +34.4 ps | +32.7 ps | `make loop-slack` on the slice's whole run |
 | Throughput, random sessions | >= 3.9 copies per cycle | 4.0 | 4.0 | whole sign-off `bench`, `test=workload` |
 | Throughput, no bank conflict | >= 3.99 copies per cycle | 4.0 | 4.0 | whole sign-off `bench`, `test=peak` |
 | Latency, descriptor to header | <= 24 cycles | 17 | 17 | whole sign-off `bench`, `test=peak` |
-| SLVT share per level | <= 32% | slice 5.7%, hub 2.5%, top 4.7% | slice 6.0%, hub and top as the base | `make slvt-share` |
-| Idle standard-cell power, TT | <= 15% of workload | 13.1% | 13.1% with the new bit clear, 13.0% with it set | `make idle-power` on the final netlists |
-| Scan chains | <= 1,000 flops (950 planned), one domain each | longest 917; all 74 chains shift | slice chain 1 has 786; all 74 chains shift | `make chain-lengths`, `make scan-shift` |
-| Starting utilization | slice 62%, hub 64% | slice 63.06% (62.1% at RTL freeze; in `signoff/pending`), hub 64.17% | the base's placement | `make floorplan-figures` |
+| SLVT share per level | <= 32% | slice 3.2%, hub 2.5%, top 3.6% | slice 3.8%, hub and top as the base | `make slvt-share` |
+| Idle standard-cell power, TT | <= 15% of workload | 12.8% | 12.8% with the new bit clear, 12.8% with it set | `make idle-power` on the final netlists |
+| Scan chains | <= 1,000 flops (950 planned), one domain each | longest 917; all 74 chains shift | slice chain 0 has 786; all 74 chains shift | `make chain-lengths`, `make scan-shift` |
+| Starting utilization | slice 62%, hub 64% | slice 61.91%, hub 64.17% | the base's placement | `make floorplan-figures` |
 | Plain channels between slices | <= 12 um | 10.78 to 10.83 um | the base's | `make floorplan-figures` |
 | Die | about 2:1 | 416.232 x 209.52 um (1.99:1) | the base's | sign-off `goals` |
-| Static IR drop per rail | <= 3% summed over the levels (2% top, 1% a partition) | top 1.24% / 0.88%, hub 0.76% / 0.81%, slice 0.47% / 0.48% (VDD / VSS); largest sum 1.99% VDD (top and hub), 1.69% VSS | top 1.24% / 0.88%, slice 0.47% / 0.48%; largest sum 1.99% VDD, 1.69% VSS | whole sign-off `ir`; `make ir-sum` |
-| Power at the workload, TT | estimate | block 221.2 mW, hub 99.0 mW, slice 28.5 mW | block 221.3 mW, slice 28.5 mW | whole sign-off `power` |
-| Mutants caught | 85% of all, 70% of control | slice 30 of 30 and 17 of 20, hub 26 of 30 and 20 of 20, top 29 of 30 and 17 of 20 | slice 30 of 30 and 16 of 20, top 28 of 30 and 17 of 20 | whole sign-off `mutants` |
-| Coverage | 90% of lines and branches | slice 99.1% and 97.8%, hub 99.4% and 99.3%, top 99.6% and 99.1% | slice 99.2% and 97.9%, top 99.7% and 99.1% | whole sign-off `coverage` |
+| Static IR drop per rail | <= 3% summed over the levels (2% top, 1% a partition) | top 1.00% / 0.92% (from the run's drop logs), hub 0.76% / 0.81%, slice 0.54% / 0.48% (VDD / VSS); `make ir-sum` not run in this round | top not finished, slice 0.54% / 0.48% | whole sign-off `ir`; `make ir-sum` |
+| Power at the workload, TT | estimate | block not read in this round (the top's run of record S4 had not written its report), hub 99.0 mW, slice 28.4 mW | block not read, slice 28.4 mW | whole sign-off `power` |
+| Mutants caught | 85% of all, 70% of control | slice 30 of 30 and 17 of 20, hub 26 of 30 and 20 of 20, top 29 of 30 and 17 of 20 | slice 30 of 30 and 16 of 20, top not finished | whole sign-off `mutants` |
+| Coverage | 90% of lines and branches | slice 99.1% and 97.8%, hub 99.4% and 99.3%, top 99.7% and 99.1% | slice 99.2% and 97.9%, top not finished | whole sign-off `coverage` |
 | Equivalence, final netlist to RTL | proved | every level, the hub's in two steps | ECO slice in two steps (runs/L5-01-eco-equivalence.rst) | `make equiv-final-LEVEL`, `make eco-equiv-slice` |
 | DRC, LVS | no class of error beyond a stock block's | clean at every level | clean on both | whole sign-off `drc`, `lvs` |
 
@@ -59,12 +56,13 @@ layouts (`make signoff`'s list, in the ECO tree for the ECO revision).
 | Level | Planned cells | Synthesized cells | Flops | Corrected plan |
 |---|---|---|---|---|
 | `mts_hub` | 55,000 | 73,584 | 36,172 | 73,000 |
-| `mts_slice`, `LANES` = 4 | 62,000 | 20,717 | 4,836 | 21,000 |
+| `mts_slice`, `LANES` = 4 | 62,000 | 19,658 | 4,836 | 20,000 |
 | `mts_slice`, `LANES` = 2 | | 16,227 | 3,952 | |
-| `mts_top`, own cells | 25,000 | 8,137 | 3,583 | 8,000 |
+| `mts_top`, own cells | 25,000 | 8,118 | 3,583 | 8,000 |
 
-The synthesized counts are those of the build of commit 5e6d866, after the clock gates of this
-round (the `LANES` = 2 row is from the first RTL freeze and was not run again).
+The synthesized counts of the hub are those of commit 5e6d866, and those of the slice and the
+top of commit 24fdf27, where the slice is mapped at high effort (the `LANES` = 2 row is from the
+first RTL freeze at the default effort and was not run again).
 
 `LANES` is 4, the highest value, which brings the slice nearest its planned size. The plan's cell
 estimates do not hold for this design: the slice is about a third of its estimate, because its
@@ -141,20 +139,22 @@ runs. `make eco-bench` runs the whole bench of the patched tree in lockstep with
 release (the bit stays clear, and every output matches in every cycle) and the six ECO runs,
 which pass on the patched RTL and fail on the base's.
 
-`make eco-slice` runs the ECO on the slice's routed base of commit 5e6d866
-(`flow/stages/eco.tcl`, with `scripts/eco_cones.py`). It synthesizes the patched slice, copies the
-fan-in cones of the changed registers into the database, places only new and resized cells and
-routes incrementally. Floorplan, macros, pins, the hub, the top and every clock tree are frozen.
+`make eco-slice` runs the ECO on the slice's routed base (`flow/stages/eco.tcl`, with
+`scripts/eco_cones.py`). It synthesizes the patched slice, copies the fan-in cones of the changed
+registers into the database, places only new and resized cells and routes incrementally.
+Floorplan, macros, pins, the hub, the top and every clock tree are frozen. The figures below are
+those of the ECO on the base of commit 24fdf27 (ECO-3); ECO-2 on the earlier base of commit
+5e6d866 had 114 cells added, 4 moved and 17 resized.
 
 | Figure | Result | Run |
 |---|---|---|
-| Registers changed, new | 12 (bits of `u_lanes.s4_seq_term`), 1 | ECO-2, commit 5c66232 |
-| Cells added, removed, moved, resized | 114, 24, 4, 17 (118 added or moved, limit 250) | ECO-2 |
-| New flop | `u_control.drop_numbering`, a scan flop on the clock leaf of `u_control.event_select[0]`, chain 1 from 785 to 786 flops | ECO-2 |
-| Loop slack at SS | +49.5 ps before, +45.8 ps after | `make loop-slack` on the whole runs |
-| Setup / hold of the slice | SS +27.7 / FF +11.7 ps before, +27.3 / +11.7 ps after | whole sign-off |
+| Registers changed, new | 12 (bits of `u_lanes.s4_seq_term`), 1 | ECO-3 |
+| Cells added, removed, moved, resized | 146, 24, 24, 36 (170 added or moved, limit 250) | ECO-3 |
+| New flop | `u_control.drop_numbering`, a scan flop on the clock leaf of `u_control.event_select[0]`, slice chain 0 from 785 to 786 flops | ECO-3 |
+| Loop slack at SS | +34.4 ps before, +32.7 ps after | `make loop-slack` on the whole runs |
+| Setup / hold of the slice | SS +23.3 / FF +11.4 ps before, +12.1 / +11.4 ps after | whole sign-off |
 | Equivalence with the patched RTL | proved in two steps | `make eco-equiv-slice`, runs/L5-01-eco-equivalence.rst |
-| Hub and top unchanged | the top's DEF equals the base's; 384 cells of the top and the hub drawn alike in both GDS files | `make eco-unchanged` |
+| Hub and top unchanged | the top's DEF equals the base's; the top's and the hub's cells drawn alike in both GDS files | `make eco-unchanged` |
 
 The first ECO layout (ECO-1, 106 cells added) kept the base logic of two changed register bits and
 joined the cones of two more to base nets that matched only on random signatures, by which its
@@ -169,42 +169,31 @@ GDS and the base hub's; the hub's base sign-off stands for both revisions. `make
 gathers GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF at each corner and the SDC of each
 mode for every level of both revisions into `build/handoff`, with a manifest that names the
 commit and the sign-off run of each file (doc/integration.rst). On the runs of record S3 it
-gathered 66 files, with every one of the five runs saying PASS.
+gathered 66 files, with every one of the five runs saying PASS; it was not run on the runs of
+record S4.
 
 ## Open items
 
-`signoff/pending` holds two rows, both the project's own checks.
+`signoff/pending` is empty.
 
-Flat timing. The pipe inputs' paths from the top's ports through the hub to its egress registers
-miss setup at SS by up to 12.2 ps in both revisions (`p0_hdr_ready` into
-`u_hub/g_pipe[0].u_egress.out_header[58]`); the func mode at FF and the shift mode pass. The hub
-is clocked about 9 ps before the top's mean clock arrival (the top hangs it on no delay chain), and
-its pipe-input budget of 320 ps does not count that offset, so the hub's and the top's own runs
-pass while the flat path does not. The flat check used to read the top's constraints on the whole
-flat design, whose helper took the budget reference over every register: the base's run passed
-with +10.8 ps from a register 22.9 ps before the top's mean, and the ECO run failed with -9.9 ps
-from one 2.2 ps before it, on the same hub and top. The check now takes the register of the top's
-own sign-off run (record S3). The fix, the offset in the hub's pipe-input budget or a later hub
-clock pin, needs new layouts of the hub or the top and every whole run again; it has had no
-attempt yet.
-
-Floorplan figures. The slice starts at 63.06% utilization against 62% with 1 point allowed. It
-started at 62.1% at RTL freeze, the outline is fixed by the freeze and the lock's die goal, and
-the clock gates that the idle-power target needed added 421 cells. It has had no attempt of its own yet: a fix must take about 0.1 points of cell
-area out of the slice inside its fixed outline (area recovery in synthesis, say), which means a
-new slice layout and every sign-off run again.
-
+- The top's and the ECO top's whole runs on the layouts of commit 24fdf27 did not finish in this
+  session, so neither top is signed off on these layouts. The top's figures in the tables above
+  come from its run that failed only `levels` (runs/S4-signoff.rst), the ECO top's from the
+  checks that its run had finished (19 of 30, timing, frozen, LVS and routing among them). `make
+  ir-sum` and `make handoff` wait for them. They are the first runs to make in the next session.
 - Release 1.0 was not made. It needs one clean-checkout `make signoff` of both revisions and
-  `signoff run --release` on each configuration; the whole runs of this round took one to four
-  hours each with two or three side by side (the hub's timing audit alone 90 minutes).
-- Flat hold at FF passes with little to spare (+0.047 ps, into the top's K registers from the
-  hub's key outputs).
+  `signoff run --release` on each configuration; the whole runs take one to two hours each, two
+  or three side by side.
 - The ECO slice's control mutant 93 survives: the capture of the new bit inverted, so that the
-  bit follows `CTRL` before the core's capture. Neither the base runs, which the ECO
-  configurations' bench runs, nor the ECO runs tried on it kill it (runs/S3-signoff.rst); a run
-  that pins the switch to the capture is still to be written, and the six ECO runs are not yet in
-  the ECO configurations' bench. The ECO top's mutant 29, in the new sequence term, survives for
-  the same reason (28 of 30 against the base top's 29 of 30).
+  bit follows `CTRL` before the core's capture. The ECO configurations' bench runs the twelve base
+  runs, in which the bit stays clear, and the ECO runs tried on it by hand accept either value of
+  the bit between the ring write and the core's capture (runs/S3-signoff.rst). A run that pins
+  the switch to the capture is still to be written, and the six ECO runs are not yet in the ECO
+  configurations' bench. The ECO top's mutant 29, in the new sequence term, survives for the same
+  reason.
+- The top's clock balance is coarser on the new slice: the delay chains are whole buffers of
+  about 65 ps at the final stage, so the slices' registers sit between 25 ps before and 11 ps
+  after the top's mean (runs/S4-signoff.rst). Timing passes with it, flat too.
 - Hold buffers: the hub carries 10,695. Its pipe inputs' padding looks oversized in the
   sign-off's own timing (runs/L4-07-hold-buffers.rst), and its scan hops (about 2,000) were not
   analysed. Neither was changed, since a hub change needs the hub's and both tops' whole runs
