@@ -30,9 +30,10 @@ $(ECO_LEVEL)/6_final.spef: $(ECO_LEVEL)/6_final.odb flow/stages/extract.tcl
 		$(EXTRACT) flow/stages/extract.tcl > $(ECO_LEVEL)/6_final_extract.log 2>&1
 
 $(ECO_LEVEL)/klayout.lyt: $(KLAYOUT_TEMPLATE)
+	@mkdir -p $(@D)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(KLAYOUT_LEFS) $(foreach macro,$(MACROS_mts_slice),$(ASAP7)/lef/$(macro).lef) \
-		--reference-dir $(realpath $(ECO_LEVEL))
+		--reference-dir $$(realpath $(ECO_LEVEL))
 
 $(ECO_LEVEL)/6_final.gds: $(ECO_LEVEL)/6_final.def $(ECO_LEVEL)/6_final.spef $(ECO_LEVEL)/klayout.lyt
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=mts_slice -rd in_def=$(realpath $<) \

@@ -129,11 +129,12 @@ $(BUILD_DIR)/$(1)/%.png: $(BUILD_DIR)/$(1)/%.odb flow/common/picture.tcl
 		$(PICTURE) flow/common/picture.tcl > $(BUILD_DIR)/$(1)/$$*_picture.log 2>&1
 
 # the layout merged with the cells' own GDS by KLayout; the fakeregfiles have none
-$(BUILD_DIR)/$(1)/klayout.lyt: $(KLAYOUT_TEMPLATE)
+$(BUILD_DIR)/$(1)/klayout.lyt: $(KLAYOUT_TEMPLATE) $(foreach block,$(BLOCKS_$(1)),$(BUILD_DIR)/$(block)/abstract.done)
+	@mkdir -p $$(@D)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
 		--lef-files $(KLAYOUT_LEFS) $(foreach macro,$(MACROS_$(1)),$(ASAP7)/lef/$(macro).lef) \
 		$(foreach block,$(BLOCKS_$(1)),$$$$(realpath $(BUILD_DIR)/$(block)/$(block).lef)) \
-		--reference-dir $$(realpath $(BUILD_DIR)/$(1))
+		--reference-dir $$$$(realpath $(BUILD_DIR)/$(1))
 
 $(BUILD_DIR)/$(1)/6_final.gds: $(BUILD_DIR)/$(1)/6_final.def $(BUILD_DIR)/$(1)/klayout.lyt $(foreach block,$(BLOCKS_$(1)),$(BUILD_DIR)/$(block)/6_final.gds)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$$(realpath $$<) \
