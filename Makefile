@@ -33,18 +33,33 @@ layout-hub layout-slice layout-top: layout-%: final-%
 	signoff run signoff/mts_$*.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_JOBS) --out build/layout_$*
 
 # the whole sign-off of both revisions: every level to GDS, the ECO on the slice, the sign-off
-# command at every level (partitions first, one at a time, because each takes tens of GB), then
-# the project's own checks; every part runs, and the target fails if any did
+# command at every level, then the project's own checks. Each configuration's run is a target of
+# its own, after the runs that its checks read (a top's levels check reads its partitions' runs,
+# and the ECO top's frozen check the base top's final netlist), so that `make -j2 signoff` runs
+# independent ones side by side; each takes tens of GB. Every run goes on when another fails; its
+# verdict is kept in build/signoff/status, and the target fails if any run did.
+# SIGNOFF_FLAGS adds flags to every run, for example `--release --record`.
 SIGNOFF_CONFIGURATIONS = mts_slice mts_hub mts_top mts_slice_eco mts_top_eco
+SIGNOFF_FLAGS ?=
 OWN_CHECKS = scan-shift chain-lengths slvt-share idle-power flat-timing flat-timing-selftest loop-slack ir-sum floorplan-figures \
 	eco-bench eco-equiv-slice eco-unchanged eco-unchanged-selftest eco-own-checks
-.PHONY: signoff signoff-levels own-checks
+SIGNOFF_RUNS = $(addprefix signoff-run-,$(SIGNOFF_CONFIGURATIONS))
+.PHONY: signoff signoff-levels own-checks $(SIGNOFF_RUNS)
 signoff: gds-slice gds-hub gds-top eco-slice eco-abstract-slice eco-top
 	$(MAKE) --no-print-directory -k signoff-levels own-checks
 
-signoff-levels:
-	status=0; for level in $(SIGNOFF_CONFIGURATIONS); do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
+signoff-run-mts_top: signoff-run-mts_slice signoff-run-mts_hub
+signoff-run-mts_top_eco: signoff-run-mts_slice_eco signoff-run-mts_hub signoff-run-mts_top
+$(SIGNOFF_RUNS): signoff-run-%:
+	@mkdir -p build/signoff/status
+	@rm -f build/signoff/status/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$* \
+		&& echo PASS > build/signoff/status/$* || echo FAIL > build/signoff/status/$*
+
+signoff-levels: $(SIGNOFF_RUNS)
+	@status=0; for level in $(SIGNOFF_CONFIGURATIONS); do \
+		echo "$$level: $$(cat build/signoff/status/$$level 2>/dev/null || echo 'no verdict')"; \
+		grep -qx PASS build/signoff/status/$$level 2>/dev/null || status=1; \
 	done; exit $$status
 
 own-checks:
