@@ -34,8 +34,8 @@ layout-hub layout-slice layout-top: layout-%: final-%
 
 # the whole sign-off of both revisions: every level to GDS, the ECO on the slice, the sign-off
 # command at every level, then the project's own checks. Each configuration's run is a target of
-# its own, after the runs that its checks read (a top's levels check reads its partitions' runs,
-# and the ECO top's frozen check the base top's final netlist), so that `make -j2 signoff` runs
+# its own, after the runs that its checks read (a top's levels check reads its partitions' runs),
+# so that `make -j2 signoff` runs
 # independent ones side by side; each takes tens of GB. Every run goes on when another fails; its
 # verdict is kept in build/signoff/status, and the target fails if any run did.
 # SIGNOFF_FLAGS adds flags to every run, for example `--release --record`.
@@ -49,7 +49,7 @@ signoff: gds-slice gds-hub gds-top eco-slice eco-abstract-slice eco-top
 	$(MAKE) --no-print-directory -k signoff-levels own-checks
 
 signoff-run-mts_top: signoff-run-mts_slice signoff-run-mts_hub
-signoff-run-mts_top_eco: signoff-run-mts_slice_eco signoff-run-mts_hub signoff-run-mts_top
+signoff-run-mts_top_eco: signoff-run-mts_slice_eco signoff-run-mts_hub
 $(SIGNOFF_RUNS): signoff-run-%:
 	@mkdir -p build/signoff/status
 	@rm -f build/signoff/status/$*

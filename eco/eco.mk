@@ -81,3 +81,13 @@ eco-unchanged-selftest: $(BUILD_DIR)/mts_slice/6_final.gds $(BUILD_DIR)/mts_slic
 eco-bench: eco-tree
 	cd $(ECO_TREE) && GIT_DIR=$(CURDIR)/.git CI_LOG_DIR=$(abspath $(BUILD_DIR))/eco/bench \
 		scripts/ci.sh lockstep eco-bench-sim
+
+# The ECO top's layout is a copy of the base top's, which the sign-off refuses as a frozen start,
+# so its start is the base top's final netlist, written here from the DEF. The ECO top's run then
+# needs no base top run beside it.
+eco-top: $(BUILD_DIR)/mts_top_eco/base_top.v
+
+$(BUILD_DIR)/mts_top_eco/base_top.v: $(BUILD_DIR)/mts_top/6_final.def scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	BUILD_DIR=$(BUILD_DIR) DESIGN=mts_top DEF=$< NETLIST=$@ \
+		$(LAYOUT_CHECK) scripts/write_netlist.tcl > $(@D)/base_top.log 2>&1

@@ -8,10 +8,10 @@ gds = "build/mts_top_eco/6_final.gds"
 
 # The ECO changes the slice alone: the top's layout is the base top's DEF, copied, which the
 # sign-off does not take as a start of its own, and the GDS merges it with the ECO slice's and the
-# base hub's GDS. The top's netlist and clock tree are frozen against the base top's final netlist
-# as its sign-off exported it; make eco-unchanged compares the DEF and the GDS cells.
+# base hub's GDS. The top's netlist and clock tree are frozen against the base top's final netlist,
+# written from its DEF by make eco-top; make eco-unchanged compares the DEF and the GDS cells.
 [frozen]
-start = "build/signoff/mts_top/layout/final.v"
+start = "build/mts_top_eco/base_top.v"
 keep = ["ports", "netlist", "clock_tree", "logic"]
 reason = "the functional ECO is confined to the slice; floorplan, macros, partition pins, the top and its clock tree are frozen"
 
