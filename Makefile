@@ -35,31 +35,40 @@ layout-hub layout-slice layout-top: layout-%: final-%
 # the whole sign-off of both revisions: every level to GDS, the ECO on the slice, the sign-off
 # command at every level, then the project's own checks. Each configuration's run is a target of
 # its own, after the runs that its checks read (a top's levels check reads its partitions' runs),
-# so that `make -j2 signoff` runs
-# independent ones side by side; each takes tens of GB. Every run goes on when another fails; its
-# verdict is kept in build/signoff/status, and the target fails if any run did.
+# so that `make -j2 signoff` runs independent ones side by side; each takes tens of GB. Every run
+# goes on when another fails; its verdict is kept in build/signoff/status, and the target fails if
+# any run did.
 # SIGNOFF_FLAGS adds flags to every run, for example `--release --record`.
 SIGNOFF_CONFIGURATIONS = mts_slice mts_hub mts_top mts_slice_eco mts_top_eco
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = scan-shift chain-lengths slvt-share idle-power flat-timing flat-timing-selftest loop-slack ir-sum floorplan-figures \
 	eco-bench eco-equiv-slice eco-unchanged eco-unchanged-selftest eco-own-checks
-SIGNOFF_RUNS = $(addprefix signoff-run-,$(SIGNOFF_CONFIGURATIONS))
-.PHONY: signoff signoff-levels own-checks $(SIGNOFF_RUNS)
+SIGNOFF_STATUS = build/signoff/status
+SIGNOFF_RUNS = $(addprefix $(SIGNOFF_STATUS)/,$(SIGNOFF_CONFIGURATIONS))
+.PHONY: signoff signoff-levels own-checks $(addprefix signoff-run-,$(SIGNOFF_CONFIGURATIONS))
+
+# make signoff clears the verdicts first, so that every run is made again; a run asked for alone,
+# as make signoff-run-mts_top, runs the partitions' runs only where they have no verdict yet
 signoff: gds-slice gds-hub gds-top eco-slice eco-abstract-slice eco-top
+	rm -f $(SIGNOFF_RUNS)
 	$(MAKE) --no-print-directory -k signoff-levels own-checks
 
-signoff-run-mts_top: signoff-run-mts_slice signoff-run-mts_hub
-signoff-run-mts_top_eco: signoff-run-mts_slice_eco signoff-run-mts_hub
-$(SIGNOFF_RUNS): signoff-run-%:
-	@mkdir -p build/signoff/status
-	@rm -f build/signoff/status/$*
+$(SIGNOFF_STATUS)/mts_top: $(SIGNOFF_STATUS)/mts_slice $(SIGNOFF_STATUS)/mts_hub
+$(SIGNOFF_STATUS)/mts_top_eco: $(SIGNOFF_STATUS)/mts_slice_eco $(SIGNOFF_STATUS)/mts_hub
+$(SIGNOFF_RUNS): $(SIGNOFF_STATUS)/%:
+	@mkdir -p $(@D)
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$* \
-		&& echo PASS > build/signoff/status/$* || echo FAIL > build/signoff/status/$*
+		&& echo PASS > $@.new || echo FAIL > $@.new
+	mv $@.new $@
+
+$(addprefix signoff-run-,$(SIGNOFF_CONFIGURATIONS)): signoff-run-%:
+	rm -f $(SIGNOFF_STATUS)/$*
+	$(MAKE) --no-print-directory $(SIGNOFF_STATUS)/$*
 
 signoff-levels: $(SIGNOFF_RUNS)
 	@status=0; for level in $(SIGNOFF_CONFIGURATIONS); do \
-		echo "$$level: $$(cat build/signoff/status/$$level 2>/dev/null || echo 'no verdict')"; \
-		grep -qx PASS build/signoff/status/$$level 2>/dev/null || status=1; \
+		echo "$$level: $$(cat $(SIGNOFF_STATUS)/$$level)"; \
+		grep -qx PASS $(SIGNOFF_STATUS)/$$level || status=1; \
 	done; exit $$status
 
 own-checks:
