@@ -71,12 +71,12 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=backpressure",
-      "+test=sessions",
+      "+test=sessions +eco=groups",
       "+test=order",
       "+test=time",
       "+test=ring",
       "+test=single_slice",
-      "+test=random"
+      "+test=random +eco=switch"
     ]
   },
   "spec": "build/eco/tree/doc/specification.rst",

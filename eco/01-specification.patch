@@ -10,7 +10,7 @@
     * - 8
       - S4
       - Bank read address register. Each bank is read at most once. The macro samples the address
-@@ -245,9 +246,123 @@
+@@ -245,9 +246,134 @@
  Each node registers the passing word once on ``ring_clk``. Reads are answered from ring-domain
  registers in the same cycle. The hub keeps the four corrections in the ring domain and their
  copies in the core, and eight status counters in the core with ring-domain copies. A slice keeps
@@ -134,6 +134,17 @@
 +     - ``ring_clk`` at 100 MHz, ``CTRL[0]`` set and session 4 at ``{0, 0}``, reset of ``clk``
 +       alone. In the first ready cycle pipe 0 offers a drop marker of session 4 and pipe 1 a copy
 +       of it with a later arrival. The copy must get 2 gap 1.
++
++The sign-off bench holds at most twelve runs, so two of its base runs go on, after their own
++checks, with a drop-numbering scenario that begins with a reset of ``clk``. With ``+eco=groups``
++the ``test=sessions`` run adds the groups of ``test=eco_groups`` from the two bases that traffic
++reaches, and the traffic of ``test=eco_one_session`` on a session of slice 0. With ``+eco=switch``
++the ``test=random`` run first offers a drop marker and a later copy of each of two sessions from
++inside a reset of ``clk`` with the bit set. Each slice in turn then has ``CTRL[0]`` cleared, and
++later set, while its copies are in flight and the other slices take traffic. The slice gets no key
++between the write and a drop marker offered after the 40 ns bound, so that marker's group is the
++first that the slice numbers after the write and must follow the new value. Last, every slice is
++written in mid-traffic. Without ``+eco`` the base runs are unchanged.
  
  Clock gating and scan
  ---------------------

@@ -107,7 +107,7 @@
    endtask
  
    task automatic finish();
-@@ -1610,6 +1652,7 @@ module mts_tb;
+@@ -1610,17 +1652,21 @@ module mts_tb;
      end
      if (errors > 0) begin
        $display("BENCH FAIL %0d errors in test %s", errors, test_name);
@@ -115,7 +115,22 @@
      end else begin
        $display("BENCH PASS");
      end
-@@ -2698,6 +2741,552 @@ module mts_tb;
+     $finish;
+   endtask
+ 
++  // with +eco the run goes on with an ECO scenario, started from the dispatch
+   task automatic end_run();
+     quiesce();
+     repeat (30) @(posedge ring_clk);
+     close_epoch(1);
+-    finish();
++    if (!$test$plusargs("eco=")) begin
++      finish();
++    end
+   endtask
+ 
+   function automatic real rate(longint count, longint span);
+@@ -2698,8 +2744,729 @@ module mts_tb;
      end_run();
    endtask
  
@@ -327,8 +342,8 @@
 +`endif
 +  endtask
 +
-+  task automatic test_eco_one_session();
-+    int session;
++  // one session and three more on its slice and bank, all pipes every cycle
++  task automatic one_session(int session, int count, int least);
 +    int others[$];
 +    int conflicts;
 +    longint cycle;
@@ -336,12 +351,6 @@
 +    bit seen_other;
 +    bit counted;
 +    accepted a;
-+    start(48'd700, 30'd300000000, 32'h0000_BDA1);
-+    ready_all(READY_ON, 100);
-+    numbering_all(1);
-+
-+    // one session and three more on its slice and bank, all pipes every cycle
-+    session = 'h2C6;
 +    gen_pool.delete();
 +    for (int i = 0; i < 4; i++) begin
 +      gen_pool.push_back(session);
@@ -352,7 +361,7 @@
 +    end
 +    gen_drop_in = 3;
 +    generators(GEN_WORKLOAD, 100);
-+    cycles(1500);
++    cycles(count);
 +    quiesce();
 +
 +    check_rule(session, 1, "one session");
@@ -379,14 +388,22 @@
 +      end
 +    end
 +    $display("FIGURE eco_one_session_conflict_cycles %0d", conflicts);
-+    if (conflicts < 100) begin
++    if (conflicts < least) begin
 +      fail($sformatf("only %0d cycles put the session beside another of its bank", conflicts));
 +    end
++  endtask
++
++  task automatic test_eco_one_session();
++    start(48'd700, 30'd300000000, 32'h0000_BDA1);
++    ready_all(READY_ON, 100);
++    numbering_all(1);
++    one_session('h2C6, 1500, 100);
 +    end_run();
 +  endtask
 +
-+  // every mix of copies and drop markers in groups of one to four keys
-+  task automatic test_eco_groups();
++  // every mix of copies and drop markers in groups of one to four keys. the base near the wrap
++  // needs the banks preloaded, so without wrap its sessions are left out
++  task automatic groups(bit wrap);
 +    int sessions[3][$];
 +    int session;
 +    int size;
@@ -397,8 +414,6 @@
 +    int pipe;
 +    longint offset;
 +    tod_t now;
-+    start(48'd808, 30'd100000000, 32'h0000_BDA1);
-+    ready_all(READY_ON, 100);
 +    for (int b = 0; b < 3; b++) begin
 +      for (int j = 0; j < 5; j++) begin
 +        sessions[b].push_back((j % 4) | (((b * 5 + j) % 8) << 2) | ((40 + b * 5 + j) << 5));
@@ -430,7 +445,11 @@
 +    check_planned("groups, base by traffic");
 +
 +    numbering_all(1);
-+    preload_states(sessions[1][0], 32'd100, 32'd3, sessions[2], 32'hFFFF_FFFE, 32'hFFFF_FFFF);
++    if (wrap) begin
++      preload_states(sessions[1][0], 32'd100, 32'd3, sessions[2], 32'hFFFF_FFFE, 32'hFFFF_FFFF);
++    end else begin
++      sessions[2].delete();
++    end
 +
 +    @(posedge clk);
 +    foreach (sessions[b]) begin
@@ -475,6 +494,12 @@
 +    foreach (sessions[2][j]) begin
 +      order.by_session.delete(sessions[2][j]);
 +    end
++  endtask
++
++  task automatic test_eco_groups();
++    start(48'd808, 30'd100000000, 32'h0000_BDA1);
++    ready_all(READY_ON, 100);
++    groups(1);
 +    end_run();
 +  endtask
 +
@@ -665,10 +690,177 @@
 +    end_run();
 +  endtask
 +
++  // ECO scenarios after a base run
++
++  task automatic write_ctrl(int slice, bit [31:0] value);
++    for (int attempt = 0; attempt < 8 && regs.ctrl[slice] != value; attempt++) begin
++      ring_access(1, 2 + slice, 0, value);
++      if (regs.ctrl[slice] != value) begin
++        repeat (8) @(posedge ring_clk);
++      end
++    end
++    if (regs.ctrl[slice] != value) begin
++      fail($sformatf("slice %0d refused its CTRL write eight times", slice));
++    end
++  endtask
++
++  int copies_in_flight = 0;
++
++  // CTRL[0] of one slice written while its copies are in flight and the other slices take
++  // traffic. the slice gets no key from before the write until a drop marker and two copies of a
++  // new session after the 40 ns bound, so the drop marker's group is the first that it numbers
++  // after the write
++  task automatic switch_round(int round, bit value, int session);
++    int slice;
++    longint taken_ps;
++    longint period_ps;
++    longint last_ps;
++    int pipe;
++    int in_flight;
++    tod_t now;
++    accepted a;
++    period_ps = longint'(period_ns * 1000.0);
++    slice = round % 4;
++
++    // traffic of the other slices only, headers held back. each round has sessions of its own,
++    // because a drop marker with no later copy on its pipe may follow either rule after every
++    // later write, and the order check tries at most ten such a session
++    gen_pool.delete();
++    for (int i = 0; i < 48; i++) begin
++      gen_pool.push_back(((slice + 1 + rng.below(3)) % 4) | (rng.below(8) << 2) |
++                         ((10 * round + rng.below(10)) << 5));
++    end
++    ready_all(READY_OFF, 0);
++    cycles(8);
++    write_ctrl(slice, {regs.ctrl[slice][31:1], value});
++    taken_ps = numbering.possible_ps[slice][numbering.possible_ps[slice].size() - 1];
++    ready_all(READY_ON, 100);
++    while (now_ps() < taken_ps + NUMBERING_TAKEN_PS + 4 * period_ps) begin
++      @(posedge clk);
++    end
++    wait_ready(1000);
++
++    // the slice must have had no key since well before the write, and copies in flight
++    last_ps = 0;
++    in_flight = 0;
++    for (int i = epoch_desc.size() - 1; i >= 0; i--) begin
++      a = all_desc[epoch_desc[i]];
++      if (a.slice != slice) begin
++        continue;
++      end
++      if (last_ps == 0) begin
++        last_ps = a.time_ps;
++      end
++      if (!a.drop && (!a.has_header || cyc_time[a.first_valid] > taken_ps)) begin
++        in_flight++;
++      end
++    end
++    if (last_ps > taken_ps - 24 * period_ps) begin
++      fail($sformatf("switch: slice %0d took a key at %0d ns, too close to its write at %0d ns",
++                     slice, last_ps / 1000, taken_ps / 1000));
++    end
++    if (in_flight == 0) begin
++      fail($sformatf("switch: no copy of slice %0d was in flight at its write", slice));
++    end
++    copies_in_flight += in_flight;
++
++    // on one pipe, so that they keep their order when the pipe is not ready
++    pipe = slice;
++    gen_on[pipe] = 0;
++    now = tod_hist[cyc];
++    push(pipe, planned_key(pipe, session, 1, value, now, -1000));
++    push(pipe, planned_key(pipe, session, 0, value, now, -999));
++    push_idle(pipe, 4);
++    push(pipe, planned_key(pipe, session, 0, value, now, -990));
++    while (offers[pipe].size() > 0) begin
++      @(posedge clk);
++    end
++    gen_on[pipe] = 1;
++    cycles(20);
++  endtask
++
++  task automatic test_switch();
++    bit [31:0] values[4];
++
++    // the first keys after a reset of clk follow the reloaded bit
++    numbering_all(1);
++    reset_with_probes(8, 'h104, 'h10B);
++    wait_ready(1000);
++    cycles(60);
++    check_planned("first keys after a reset of clk");
++    load_tod(48'd2100, 30'd200000000, 32'h0000_BDA1);
++
++    // each slice switched off and on again
++    plan_seq.delete();
++    plan_gap.delete();
++    gen_pool.delete();
++    for (int i = 0; i < 48; i++) begin
++      gen_pool.push_back(80 * 32 + rng.below(16 * 32));
++    end
++    gen_drop_in = 8;
++    generators(GEN_WORKLOAD, 100);
++    cycles(100);
++    for (int round = 0; round < 8; round++) begin
++      switch_round(round, round >= 4, (round % 4) | ((round % 8) << 2) | ((100 + round) << 5));
++    end
++    quiesce();
++    check_planned("switch");
++    $display("FIGURE eco_switch_copies_in_flight %0d", copies_in_flight);
++
++    // every slice written in mid-traffic, with few drop markers around each write
++    gen_pool.delete();
++    for (int i = 0; i < 32; i++) begin
++      gen_pool.push_back(96 * 32 + rng.below(4 * 32));
++    end
++    ready_all(READY_RANDOM, 70);
++    generators(GEN_WORKLOAD, 80);
++    for (int round = 0; round < 4; round++) begin
++      gen_drop_in = 32;
++      cycles(120);
++      for (int s = 0; s < 4; s++) begin
++        values[s] = {regs.ctrl[s][31:1], 1'(round % 2 == 0 ? s % 2 : 1 - s % 2)};
++      end
++      write_ctrl_all(values);
++      cycles(60);
++      gen_drop_in = 4;
++      cycles(200);
++    end
++  endtask
++
++  // a scenario asked for with +eco=NAME runs after the base run's own checks. it starts with a
++  // reset of clk, so that its sessions start from zero
++  task automatic eco_scenario(string name);
++    $display("eco scenario %s after test %s", name, test_name);
++    case (name)
++      "groups": begin
++        core_reset(8);
++        wait_ready(1000);
++        load_tod(48'd2300, 30'd400000000, 32'h0000_BDA1);
++        ready_all(READY_ON, 100);
++        groups(0);
++        one_session('h2C4, 600, 40);
++      end
++      "switch": begin
++        test_switch();
++      end
++      default: begin
++        fail($sformatf("unknown eco scenario %s", name));
++      end
++    endcase
++    quiesce();
++    repeat (30) @(posedge ring_clk);
++    close_epoch(1);
++  endtask
++
    // watchdog and dispatch
  
++  bit eco_run_go = 0;
++  bit eco_scenario_go = 0;
++
    initial begin
-@@ -2737,6 +3326,7 @@ module mts_tb;
+     longint limit_ns;
+     int seed;
+@@ -2737,6 +3504,7 @@ module mts_tb;
      cyc_time.push_back(0);
      order = new();
      regs = new();
@@ -676,19 +868,49 @@
      if (!$value$plusargs("test=%s", test_name)) begin
        test_name = "workload";
      end
-@@ -2770,6 +3360,12 @@ module mts_tb;
+@@ -2770,11 +3538,42 @@ module mts_tb;
        "ring":         test_ring();
        "single_slice": test_single_slice();
        "random":       test_random();
++      "eco_one_session", "eco_groups", "eco_toggle", "eco_core_reset", "eco_ring_reset",
++      "eco_slow_ring": begin
++        eco_run_go = 1;
++      end
+       default: begin
+         fail($sformatf("unknown test %s", test_name));
+         finish();
+       end
+     endcase
++    if (!eco_run_go) begin
++      eco_scenario_go = 1;
++    end
++  end
++
++  // the ECO runs, and a scenario after a base run, take processes of their own, so that the
++  // simulator compiles them apart from the base runs and the build stays short
++  initial begin
++    wait (eco_run_go);
++    case (test_name)
 +      "eco_one_session": test_eco_one_session();
 +      "eco_groups":      test_eco_groups();
 +      "eco_toggle":      test_eco_toggle();
 +      "eco_core_reset":  test_eco_core_reset();
 +      "eco_ring_reset":  test_eco_ring_reset();
-+      "eco_slow_ring":   test_eco_slow_ring();
-       default: begin
-         fail($sformatf("unknown test %s", test_name));
-         finish();
++      default:           test_eco_slow_ring();
++    endcase
++    finish();
++  end
++
++  initial begin
++    string scenario;
++    wait (eco_scenario_go);
++    if ($value$plusargs("eco=%s", scenario)) begin
++      eco_scenario(scenario);
++    end
++    finish();
+   end
+ 
+ endmodule
 --- a/tools/sim.mk
 +++ b/tools/sim.mk
 @@ -73,3 +73,20 @@ lockstep-selftest:
