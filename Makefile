@@ -44,18 +44,18 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS = scan-shift chain-lengths slvt-share idle-power flat-timing flat-timing-selftest loop-slack ir-sum floorplan-figures \
 	eco-bench eco-equiv-slice eco-unchanged eco-unchanged-selftest eco-own-checks
 SIGNOFF_STATUS = build/signoff/status
-SIGNOFF_RUNS = $(addprefix $(SIGNOFF_STATUS)/,$(SIGNOFF_CONFIGURATIONS))
+SIGNOFF_VERDICTS = $(addprefix $(SIGNOFF_STATUS)/,$(SIGNOFF_CONFIGURATIONS))
 .PHONY: signoff signoff-levels own-checks $(addprefix signoff-run-,$(SIGNOFF_CONFIGURATIONS))
 
 # make signoff clears the verdicts first, so that every run is made again; a run asked for alone,
 # as make signoff-run-mts_top, runs the partitions' runs only where they have no verdict yet
 signoff: gds-slice gds-hub gds-top eco-slice eco-abstract-slice eco-top
-	rm -f $(SIGNOFF_RUNS)
+	rm -f $(SIGNOFF_VERDICTS)
 	$(MAKE) --no-print-directory -k signoff-levels own-checks
 
 $(SIGNOFF_STATUS)/mts_top: $(SIGNOFF_STATUS)/mts_slice $(SIGNOFF_STATUS)/mts_hub
 $(SIGNOFF_STATUS)/mts_top_eco: $(SIGNOFF_STATUS)/mts_slice_eco $(SIGNOFF_STATUS)/mts_hub
-$(SIGNOFF_RUNS): $(SIGNOFF_STATUS)/%:
+$(SIGNOFF_VERDICTS): $(SIGNOFF_STATUS)/%:
 	@mkdir -p $(@D)
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$* \
 		&& echo PASS > $@.new || echo FAIL > $@.new
@@ -65,7 +65,7 @@ $(addprefix signoff-run-,$(SIGNOFF_CONFIGURATIONS)): signoff-run-%:
 	rm -f $(SIGNOFF_STATUS)/$*
 	$(MAKE) --no-print-directory $(SIGNOFF_STATUS)/$*
 
-signoff-levels: $(SIGNOFF_RUNS)
+signoff-levels: $(SIGNOFF_VERDICTS)
 	@status=0; for level in $(SIGNOFF_CONFIGURATIONS); do \
 		echo "$$level: $$(cat $(SIGNOFF_STATUS)/$$level)"; \
 		grep -qx PASS $(SIGNOFF_STATUS)/$$level || status=1; \
