@@ -250,10 +250,10 @@ because the flat design launches from the top's registers earlier than a partiti
 assumes. Between two ring nodes the top's wire has 822 ps of the 8 ns ring cycle.
 
 The top meets these budgets as follows. Its sign-off timing, with each partition as its Liberty
-view, gives +4.6 ps of setup slack at SS and +1.9 ps of hold slack at FF (record S4, whole
-sign-off of commit 24fdf27). Flat timing of the three levels, with their final netlists and the
+view, gives +4.6 ps of setup slack at SS and +1.9 ps of hold slack at FF (record S5, release
+1.0). Flat timing of the three levels, with their final netlists and the
 sign-off's parasitics stitched across the partitions' pins, gives setup at SS +4.5 ps and hold at FF +1.2 ps in the ``func`` mode
-and +420.9 ps of setup and +8.9 ps of hold in the ``shift`` mode (record S4).
+and +420.9 ps of setup and +8.9 ps of hold in the ``shift`` mode (record S5).
 
 Clock latencies and delay chains
 --------------------------------
@@ -393,35 +393,33 @@ points down, and the chip's own drop to those points comes on top of it.
      - 2%
      - 1.00
      - 0.92
-     - record S4, whole sign-off of commit 24fdf27
+     - record S5
    * - ``mts_hub``
      - 1%
      - 0.76
      - 0.81
-     - record S3, whole sign-off of commit 5e6d866
+     - record S5
    * - ``mts_slice``
      - 1%
      - 0.54
      - 0.48
-     - record S4, whole sign-off of commit 24fdf27
+     - record S5
    * - largest sum along a path (top and hub)
      - 3%
-     - not run
-     - 
-     - ``make ir-sum`` on these runs, record S4
+     - 1.76
+     - 1.73
+     - ``make ir-sum`` on the runs of record S5
 
-The power at the sustained workload, at TT with extracted parasitics, is 99.0 mW for the hub
-(record S3) and 28.4 mW for each slice (record S4, commit 24fdf27). The whole block's figure comes
-from the top's whole run, which did not finish on commit 24fdf27 in this round; it was 221.2 mW
-on the layouts of record S3. The macros' clock power in these
+The power at the sustained workload, at TT with extracted parasitics, is 220.2 mW for the whole
+block, 99.0 mW for the hub and 28.4 mW for each slice (record S5). The macros' clock power in these
 figures is counted from their typical model, so they are estimates.
 
 The data sheet quotes idle power. Idle standard-cell power, with the clocks running and no
 copies, is 12.8% of the standard-cell power at the sustained workload, against a limit of 15%
-(``make idle-power`` on the layouts of commit 24fdf27, record S4). The
+(``make idle-power`` on the layouts of record S5). The
 figure leaves out the SRAM macros and, at the top, the partitions.
 
-.. list-table:: Idle and workload standard-cell power at TT (record S4, commit 24fdf27)
+.. list-table:: Idle and workload standard-cell power at TT (record S5)
    :header-rows: 1
 
    * - Level
@@ -495,7 +493,7 @@ the scan flops have only an inverted output.
 
 The chains in the table are those stitched in the final layouts of commit 5e6d866 (hub) and
 24fdf27 (slice and top). The longest chain has 917 flops, and every one of the 74 chains shifts
-in simulation (``make chain-lengths`` and ``make scan-shift`` on those layouts, record S4).
+in simulation (``make chain-lengths`` and ``make scan-shift`` on those layouts, record S5).
 
 Timing results
 --------------
@@ -510,7 +508,7 @@ Timing results
    * - Setup slack at SS, ``func``
      - slice +23.3 ps, hub +20.0 ps, top +4.6 ps
      - slice +12.1 ps, top +4.6 ps
-     - record S4, whole sign-off of each configuration
+     - record S5, sign-off of each configuration with ``--release``
    * - Hold slack at FF, ``func``
      - slice +11.4 ps, hub +10.6 ps, top +1.9 ps
      - slice +11.4 ps, top +1.9 ps
@@ -518,11 +516,11 @@ Timing results
    * - Flat timing, ``func``
      - setup at SS +4.5 ps and hold at FF +1.2 ps
      - setup at SS +4.5 ps, hold at FF +1.2 ps
-     - ``make flat-timing`` on the whole runs, record S4
+     - ``make flat-timing`` on the runs of record S5
    * - Assign loop in one cycle, setup slack at SS
      - +34.4 ps
      - +32.7 ps
-     - ``make loop-slack`` on the slice's whole run, record S4
+     - ``make loop-slack`` on the slice's run of record S5
 
 The assign loop is closed in one cycle without an exception, and its figure is the slack of the
 loop's worst path in the slice's sign-off timing.
@@ -534,10 +532,10 @@ flat timing, which reads the levels' parasitics stitched across the partitions' 
 Sign-off status
 ---------------
 
-Every configuration gives SIGNOFF PASS in the sign-off command's whole run (record S4): the base
-hub on the final layout of commit 5e6d866 (its run of record S3), the base slice and top, the ECO
-slice and the ECO top on the layouts of commit 24fdf27. The hand-off manifest names the run of
-every file. Release 1.0, with the sign-off's release bars, has not been run.
+Every configuration gives SIGNOFF PASS in the sign-off command's whole run with the release bars
+(record S5, release 1.0), on layouts built from the committed files into an empty build folder.
+They give the sign-off figures of the hub's layout of commit 5e6d866 and of the others' layouts
+of commit 24fdf27. The hand-off manifest names the run of every file.
 
 ECO revision
 ------------
@@ -581,15 +579,15 @@ delay chains stay as they are.
    * - Slice setup at SS, hold at FF
      - +23.3 ps, +11.4 ps
      - +12.1 ps, +11.4 ps
-     - record S4
+     - record S5
    * - Assign loop setup slack at SS
      - +34.4 ps
      - +32.7 ps
-     - record S4
+     - record S5
    * - Idle standard-cell power
      - 12.8%
      - 12.8% with the new bit clear, 12.8% with it set
-     - ``make eco-own-checks``, record S4
+     - ``make eco-own-checks``, record S5
 
 The lower bound on ``ring_clk`` exists because the slice's ``init_done`` does not wait for its own
 configuration reload, and the reload must reach the core before the first group is numbered (the

@@ -84,3 +84,11 @@ S4,2026-12-23,mts_slice,signoff,23.3,0.0,11.4,,0,8981,SIGNOFF PASS with --record
 S4,2026-12-23,mts_slice_eco,signoff,12.1,0.0,11.4,,0,8981,SIGNOFF PASS with --record; frozen and goal (170 cells) pass; loop slack +32.7; mutants 30/30 and 16/20
 S4,2026-12-23,mts_top,signoff,4.6,0.0,1.9,,0,87209,first attempt FAIL on drc and levels (hub GDS streamed with wrong LEF paths); next run 28 of 29 (levels took the ECO slice's run; configuration now names the slice's run; --only levels passes); run again not finished
 S4,2026-12-23,all,flat,4.5,0.0,1.2,,,,flat timing on the S4 layouts with stitched parasitics: func SS +4.5 hold +23.1; func FF hold +1.2; shift SS +420.9 hold +29.6; shift FF hold +8.9
+L4-07,2026-12-24,mts_hub,final,21.9,0.0,10.3,,0,,hold buffer causes traced (scan hops between leaves on different tree branches; pipe-input budgets from a register chosen before wires); trials 10695 -> 9195 (chains by tree order) 9996 (budgets on wires) 8489 (both); not landed
+L5-02,2026-12-24,mts_slice_eco,bench,,,,,,,ECO scenarios after two base runs in the sign-off's bench (+eco=groups +eco=switch): ECO mutants 93 (slice) and 29 (top) caught; ECO bench build 1440 s -> about 290 s
+S5,2026-12-24,mts_slice,signoff,23.3,0.0,11.4,,0,8981,release 1.0: SIGNOFF PASS with --release on a clean build; drop 0.54%/0.48%; 28.4 mW; loop slack +34.4
+S5,2026-12-24,mts_hub,signoff,20.0,0.0,10.6,,0,29484,release 1.0: SIGNOFF PASS with --release on a clean build; drop 0.76%/0.81%; 99.0 mW
+S5,2026-12-24,mts_top,signoff,4.6,0.0,1.9,,0,87209,release 1.0: SIGNOFF PASS with --release on a clean build; drop 1.00%/0.92%; block 220.2 mW; ir-sum largest 1.76%; flat func SS +4.5 FF hold +1.2
+S5,2026-12-24,mts_slice_eco,signoff,12.1,0.0,11.4,,0,8981,release 1.0: SIGNOFF PASS with --release; first release run failed record alone (two new bench figures not yet recorded); mutants 30/30 and 17/20
+S5,2026-12-24,mts_top_eco,signoff,4.6,0.0,1.9,,0,87209,release 1.0: SIGNOFF PASS with --release; frozen against the base top's netlist written from its DEF; block 220.4 mW; mutants 29/30 and 17/20; ECO own checks pass (loop +32.7; idle 12.8%/12.8%)
+CI-6,2026-12-24,all,final,,,,,0,,clean-checkout CI of b45b642: 41 passed 0 failed; final DEFs of slice hub and top have the md5 of the release layouts

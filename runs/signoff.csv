@@ -47,6 +47,8 @@ mts_slice,timed_endpoints,21324
 mts_slice,wire_length_um,204959
 mts_slice_eco,bench_copies_per_cycle,4
 mts_slice_eco,bench_cycles,3818
+mts_slice_eco,bench_eco_one_session_conflict_cycles,88
+mts_slice_eco,bench_eco_switch_copies_in_flight,283
 mts_slice_eco,bench_idle_cycles,2000
 mts_slice_eco,bench_idle_end_ns,1786
 mts_slice_eco,bench_idle_start_ns,304
@@ -79,21 +81,23 @@ mts_top,bench_peak_latency_cycles,17
 mts_top,bench_single_slice_copies_per_cycle,1
 mts_top,bench_workload_end_ns,2304
 mts_top,bench_workload_start_ns,452
-mts_top,cell_area_um2,2142.63
+mts_top,cell_area_um2,2122.89
 mts_top,core_area_um2,85772.4
 mts_top,die_area_um2,87208.9
 mts_top,excepted_endpoints,48
 mts_top,exceptions,9
-mts_top,hold_slack_ns,0.002855
+mts_top,hold_slack_ns,0.001853
 mts_top,max_delays_ns,0.7407
 mts_top,period_ns,0.7407
-mts_top,power_mw,221.227
-mts_top,setup_slack_ns,0.005806
-mts_top,synth_cells,8137
+mts_top,power_mw,220.247
+mts_top,setup_slack_ns,0.004616
+mts_top,synth_cells,8118
 mts_top,timed_endpoints,22409
-mts_top,wire_length_um,322396
+mts_top,wire_length_um,322447
 mts_top_eco,bench_copies_per_cycle,4
 mts_top_eco,bench_cycles,3818
+mts_top_eco,bench_eco_one_session_conflict_cycles,88
+mts_top_eco,bench_eco_switch_copies_in_flight,283
 mts_top_eco,bench_idle_cycles,2000
 mts_top_eco,bench_idle_end_ns,1786
 mts_top_eco,bench_idle_start_ns,304
@@ -102,16 +106,16 @@ mts_top_eco,bench_peak_latency_cycles,17
 mts_top_eco,bench_single_slice_copies_per_cycle,1
 mts_top_eco,bench_workload_end_ns,2304
 mts_top_eco,bench_workload_start_ns,452
-mts_top_eco,cell_area_um2,2142.63
+mts_top_eco,cell_area_um2,2122.89
 mts_top_eco,core_area_um2,85772.4
 mts_top_eco,die_area_um2,87208.9
 mts_top_eco,excepted_endpoints,48
 mts_top_eco,exceptions,9
-mts_top_eco,hold_slack_ns,0.002855
+mts_top_eco,hold_slack_ns,0.001853
 mts_top_eco,max_delays_ns,0.7407
 mts_top_eco,period_ns,0.7407
-mts_top_eco,power_mw,221.293
-mts_top_eco,setup_slack_ns,0.005806
-mts_top_eco,synth_cells,8137
+mts_top_eco,power_mw,220.351
+mts_top_eco,setup_slack_ns,0.004616
+mts_top_eco,synth_cells,8118
 mts_top_eco,timed_endpoints,22409
-mts_top_eco,wire_length_um,322396
+mts_top_eco,wire_length_um,322447
