@@ -71,7 +71,10 @@ signoff-levels: $(SIGNOFF_VERDICTS)
 		grep -qx PASS $(SIGNOFF_STATUS)/$$level || status=1; \
 	done; exit $$status
 
-own-checks:
+# The own checks read the runs' reports, so they wait for every verdict file in the same make that
+# writes them. A verdict is written whether the run passed or failed, and its recipe exits 0, so
+# `make -k` never skips the own checks; a missing verdict is made by its run, never by an own check.
+own-checks: $(SIGNOFF_VERDICTS)
 	CI_LOG_DIR=build/own_checks scripts/ci.sh $(OWN_CHECKS)
 
 # continuous integration: every step runs, and the summary counts them

@@ -126,12 +126,22 @@ flat-timing-selftest:
 	tail -1 $(FLAT_SELFTEST_DIR)/func_SS.txt | grep -q '^FAIL flat timing func SS: .*, [1-9][0-9]* drivers not annotated$$'
 	@echo "flat-timing-selftest: the session failed on the missing port net, as it must"
 
-# hold buffers of each level's final layout, by the path that they delay
+# hold buffers of a stage's database at some levels, by the path that they delay, for example
+# make hold-buffers HOLD_STAGE=3_cts HOLD_LEVELS=mts_hub. A missing database fails, and so does one
+# that is older than its stage's key, which make writes when the stage's inputs change.
+HOLD_STAGE ?= 6_final
+HOLD_LEVELS ?= mts_slice mts_hub mts_top
+HOLD_DIR = $(REPORTS_DIR)/hold_buffers
+
 hold-buffers:
-	@mkdir -p $(REPORTS_DIR)
-	@set -e; for level in mts_slice mts_hub mts_top; do \
-		HOLD_DB=$(BUILD_DIR)/$$level/6_final.odb HOLD_REPORT=$(REPORTS_DIR)/hold_buffers_$$level.txt \
-			$(PNR) scripts/hold_buffers.tcl > $(REPORTS_DIR)/hold_buffers_$$level.log 2>&1 \
-			|| { tail -5 $(REPORTS_DIR)/hold_buffers_$$level.log; exit 1; }; \
-		echo "$$level"; cat $(REPORTS_DIR)/hold_buffers_$$level.txt; \
+	@mkdir -p $(HOLD_DIR)
+	@set -e; for level in $(HOLD_LEVELS); do \
+		db=$(BUILD_DIR)/$$level/$(HOLD_STAGE).odb; key=$(BUILD_DIR)/$$level/$(HOLD_STAGE).key; \
+		report=$(HOLD_DIR)/$${level}_$(HOLD_STAGE).txt; rm -f $$report; \
+		test -f $$db || { echo "FAIL hold buffers: no database $$db"; exit 1; }; \
+		if [ -f $$key ] && [ $$key -nt $$db ]; then echo "FAIL hold buffers: $$db is older than its key $$key"; exit 1; fi; \
+		HOLD_DB=$$db HOLD_REPORT=$$report $(PNR) scripts/hold_buffers.tcl > $${report%.txt}.log 2>&1 \
+			|| { tail -5 $${report%.txt}.log; exit 1; }; \
+		test -s $$report || { echo "FAIL hold buffers: no report from $$db"; exit 1; }; \
+		echo "$$level $(HOLD_STAGE)"; cat $$report; \
 	done
