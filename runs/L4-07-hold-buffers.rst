@@ -225,3 +225,59 @@ on the flow's own parasitics (trial 1, shift FF hold +13.9 ps, against +11.4 ps 
 hold +9.8 ps on the pipe inputs and +15.1 ps on the result data, SS setup +21.8 ps). The slice
 and the top share the restitch and the stage scripts, so both fixes would also move them, which
 was not tried.
+
+Release 1.0 baseline
+--------------------
+
+``make hold-buffers`` now takes a stage and a list of levels (``HOLD_STAGE``, default
+``6_final``, and ``HOLD_LEVELS``, default all three) and fails on a database that is missing or
+older than its stage's key. Its search for the registers behind a logic gate now remembers the
+gates that it has seen, since on a trial top with buffered clock gates the unmemoized walk had not
+ended after 35 minutes. The counts are unchanged by it.
+
+On the final layouts of release 1.0 (commit e0fbce5, the release build of record S5) it counts
+12,992 hold buffers in the block with the slice counted four times:
+
+.. list-table:: Hold buffers by class, release 1.0
+   :header-rows: 1
+
+   * - Class
+     - Slice
+     - Hub
+     - Top
+   * - SRAM inputs
+     - 7
+     - 33
+     - 0
+   * - scan hops
+     - 94
+     - 2,004
+     - 77
+   * - pipe inputs (``pN_desc_*``, ``pN_hdr_ready``)
+     - 0
+     - 2,137
+     - 0
+   * - spine inputs (``res_data``, ``res_valid``, ``credit``, ``key_data``)
+     - 89
+     - 5,267
+     - 0
+   * - time-of-day, ring and scan inputs
+     - 0
+     - 85
+     - 502
+   * - registers (functional paths)
+     - 180
+     - 1,169
+     - 234
+   * - output ports
+     - 0
+     - 0
+     - 4
+   * - total
+     - 370
+     - 10,695
+     - 817
+
+The hub's spine class is its 5,264 ``res_data`` buffers and three on ``res_valid`` and ``credit``.
+The top's functional class is mostly its K registers (``u_spine_hub`` 136, ``u_spine_slice3``
+47) and the ring node and time-of-day counter.

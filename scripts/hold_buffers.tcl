@@ -104,6 +104,12 @@ proc sinks {inst} {
 
 # the registers, macros and ports that a logic gate's output reaches within a few levels
 proc endpoints {inst depth} {
+    global endpoints_seen
+    set key "[$inst getName] $depth"
+    if {[info exists endpoints_seen($key)]} {
+        return $endpoints_seen($key)
+    }
+    set endpoints_seen($key) {}
     set found {}
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
@@ -125,7 +131,8 @@ proc endpoints {inst depth} {
             lappend found [list port [$bterm getName]]
         }
     }
-    return [lsort -unique $found]
+    set endpoints_seen($key) [lsort -unique $found]
+    return $endpoints_seen($key)
 }
 
 proc module_of {name} {
