@@ -10,6 +10,7 @@ include tools/dft.mk
 include tools/power.mk
 include scripts/checks.mk
 include scripts/reports.mk
+include scripts/clock_spread.mk
 include $(wildcard protocol/*.mk)
 include eco/eco.mk
 include tools/eco.mk
@@ -41,7 +42,8 @@ layout-hub layout-slice layout-top: layout-%: final-%
 # SIGNOFF_FLAGS adds flags to every run, for example `--release --record`.
 SIGNOFF_CONFIGURATIONS = mts_slice mts_hub mts_top mts_slice_eco mts_top_eco
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = scan-shift chain-lengths slvt-share idle-power flat-timing flat-timing-selftest loop-slack ir-sum floorplan-figures \
+OWN_CHECKS = scan-shift chain-lengths slvt-share idle-power flat-timing flat-timing-selftest clock-spread clock-spread-selftest \
+	loop-slack ir-sum floorplan-figures \
 	eco-bench eco-equiv-slice eco-unchanged eco-unchanged-selftest eco-own-checks
 SIGNOFF_STATUS = build/signoff/status
 SIGNOFF_VERDICTS = $(addprefix $(SIGNOFF_STATUS)/,$(SIGNOFF_CONFIGURATIONS))
