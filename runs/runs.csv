@@ -92,3 +92,8 @@ S5,2026-12-24,mts_top,signoff,4.6,0.0,1.9,,0,87209,release 1.0: SIGNOFF PASS wit
 S5,2026-12-24,mts_slice_eco,signoff,12.1,0.0,11.4,,0,8981,release 1.0: SIGNOFF PASS with --release; first release run failed record alone (two new bench figures not yet recorded); mutants 30/30 and 17/20
 S5,2026-12-24,mts_top_eco,signoff,4.6,0.0,1.9,,0,87209,release 1.0: SIGNOFF PASS with --release; frozen against the base top's netlist written from its DEF; block 220.4 mW; mutants 29/30 and 17/20; ECO own checks pass (loop +32.7; idle 12.8%/12.8%)
 CI-6,2026-12-24,all,final,,,,,0,,clean-checkout CI of b45b642: 41 passed 0 failed; final DEFs of slice hub and top have the md5 of the release layouts
+S6,2026-12-24,all,signoff,,,,,0,,release 1.0 signed off again by one command (make -j2 signoff SIGNOFF_FLAGS=--release) on a clean checkout of b2234cd: exit 0 after 10421 s; five runs PASS with the figures of S5; own checks 14 passed 0 failed
+L6-01,2026-12-24,all,signoff,,,,,,,clock spread of release 1.0 (S6 runs): partitions -20.2 to +23.2 ps from the top's mean at SS and -8.0 to +6.1 ps at FF against 5 ps; clock-spread listed in signoff/pending
+L6-01,2026-12-24,mts_top,final,5.6,0.0,2.5,,,,trial not landed: finer delay chains put the partitions within 1.2 ps of the top's mean at SS; top hold buffers 817 -> 1554; flat func SS setup -21.1 ps (p2_hdr_ready behind a top hold buffer)
+L6-01,2026-12-24,mts_top,final,10.0,0.0,3.8,,,,trial not landed: g_res gates 40 ps after the mean; top hold buffers 2811; flat func SS setup -21.1 ps (scan_in[64] into slice 3 in func mode)
+L6-01,2026-12-24,mts_hub,final,22.6,0.0,10.6,,,,trial not landed: trial 3 with res_data minimum input delay 0 in place of -20: hold buffers 8489 -> 6431 (res_data 4851 -> 2786)

@@ -14,9 +14,22 @@ bit of each slice's `CTRL` register makes drop markers take sequence numbers.
 sign-off command with `--release` (record S5, runs/S5-release.rst), and every own check passes on
 the same layouts. The layouts were built from the committed files into an empty build folder, and
 every figure below comes from the runs of record S5 on the files of this release. The hub's
-layout and the slice's are those of records S3 and S4 with the same figures. The runs were made
-through `make signoff`'s run targets, two or three side by side, and not as one `make signoff`
-command. `signoff/pending` is empty. What stays open is listed at the end.
+layout and the slice's are those of records S3 and S4 with the same figures. `make -j2 signoff
+SIGNOFF_FLAGS=--release`, run as one command on a clean checkout of commit b2234cd (the release's
+layout inputs), exited 0 with every run PASS, every own check passing and every figure as in
+record S5 (record S6, runs/S6-make-signoff.rst). The clock-spread check, added since, fails on
+these layouts and is listed in `signoff/pending`. What stays open is listed at the end.
+
+## Releases
+
+| Release | Commit | Sign-off records | Rebuild |
+|---|---|---|---|
+| 1.0 | e0fbce5 | S5 (runs/S5-release.rst), S6 (runs/S6-make-signoff.rst) | `git checkout b2234cd && make -j2 signoff SIGNOFF_FLAGS=--release` |
+
+Commit b2234cd holds the layout inputs of release 1.0 unchanged and the Makefile with which
+`make signoff` runs as one command. At e0fbce5 itself, make the layouts and the runs first and the
+own checks after them (`make -j2 signoff-levels SIGNOFF_FLAGS=--release && make own-checks`),
+since its own checks do not wait for the runs.
 
 ## Targets and results
 
@@ -94,12 +107,16 @@ slice, its equivalence with the patched RTL and the GDS comparison's failure tes
 count of passed and failed steps.
 
 `make signoff` builds every level of both revisions to GDS, runs the whole sign-off of each of the
-five configurations (`mts_slice`, `mts_hub`, `mts_top`, `mts_slice_eco`, `mts_top_eco`) and then
-the project's own checks (scan shift, chains, SLVT share, idle power, flat timing, loop slack, IR
-sum, floorplan figures, and on the ECO revision the ECO bench, equivalence, unchanged hub and top,
-and the same own checks). `make -j2 signoff` runs independent configurations side by side, and
+five configurations (`mts_slice`, `mts_hub`, `mts_top`, `mts_slice_eco`, `mts_top_eco`) and then,
+once every run has written its verdict, the project's own checks (scan shift, chains, SLVT share,
+idle power, flat timing, clock spread, loop slack, IR sum, floorplan figures, and on the ECO
+revision the ECO bench, equivalence, unchanged hub and top, and the same own checks except the
+clock spread). Its exit status is 0 only if every run passed and every own check passed or is
+listed in `signoff/pending`. `make -j2 signoff` runs independent configurations side by side, and
 `SIGNOFF_FLAGS=--release` gives each run the release bars; `make signoff-run-NAME` makes one
-configuration's run. `make handoff` gathers the hand-off views of both revisions
+configuration's run. `make hold-buffers` counts the hold buffers of each level by class
+(`HOLD_STAGE`, default `6_final`, and `HOLD_LEVELS`), and `make clock-spread` times the flat
+design at SS and FF and compares each partition's mean clock arrival with the top's. `make handoff` gathers the hand-off views of both revisions
 (doc/integration.rst). `make model` runs the protocol models (Debian's rumur). `make place-LEVEL`,
 `route-LEVEL`, `final-LEVEL` and `gds-LEVEL` build a level's layout up to that stage, with LEVEL
 one of `slice`, `hub` or `top`. Results go to `build/`.
@@ -174,9 +191,14 @@ gathered 66 files, with every one of the five runs saying PASS.
 
 ## Open items
 
-`signoff/pending` is empty.
+`signoff/pending` lists the clock-spread check.
 
-- Hold buffers: the hub carries 10,695. The causes of its two unexplained classes were found
+- Clock spread: on the release 1.0 runs the partitions' registers sit up to 23.2 ps from the top's
+  own registers at SS (hub -12.2, slices -20.2, +23.2, +20.5 and -19.1 ps) and up to 8.0 ps at FF,
+  against 5 ps (runs/L6-01-clock-balance.rst). Timing passes with it, flat too. Finer delay
+  chains at the top's partition pins were tried in the layout flow and are not landed.
+- Hold buffers: the block carries 12,992 with the slice counted four times (slice 370, hub
+  10,695, top 817; runs/L4-07-hold-buffers.rst). The hub carries 10,695. The causes of its two unexplained classes were found
   (runs/L4-07-hold-buffers.rst). Scan hops between clock leaves on different branches of the tree
   need padding against the OCV derate, and the pipe inputs' budgets count from a register that the
   constraints choose before the wires are known. Two trials took the hub to 9,195 and 9,996 hold
@@ -186,10 +208,5 @@ gathered 66 files, with every one of the five runs saying PASS.
   from the ring write on, not from the core's capture, and no base run checks when a selection
   takes effect within the transfer. The other survivors (three of the slice's control draw, four
   of the hub's, three of the top's), each with its reason, are in runs/L4-06-mutants.rst.
-- The top's clock balance is coarse on the slice of commit 24fdf27: the delay chains are whole
-  buffers of about 65 ps at the final stage, so the slices' registers sit between 25 ps before and
-  11 ps after the top's mean (runs/S4-signoff.rst). Timing passes with it, flat too.
 - The sign-off's DRC deck runs on a sample of each die's windows (runs/S5-release.rst).
-- `make signoff` was not run as one command for this release. Its run targets and own checks were
-  run one by one on the same clean build.
 - The plan's cell estimates are off, as the sizes above state.
