@@ -81,7 +81,7 @@ own-checks: $(SIGNOFF_VERDICTS)
 
 # continuous integration: every step runs, and the summary counts them
 CI_STEPS = tools-present signoff-bench \
-	unit-mts_slice_unit unit-mts_hub_unit unit-mts_top_unit \
+	unit-mts_slice_unit unit-mts_hub_unit unit-mts_top_unit unit-mts_cdc_unit \
 	xcheck xcheck-selftest lockstep lockstep-selftest \
 	synth equiv \
 	place-slice place-hub place-top \

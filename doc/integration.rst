@@ -82,7 +82,10 @@ releases ``ring_rst_n`` after 12 ``ring_clk`` cycles and ``rst_n`` three ``ring_
 waits for ``pN_desc_ready`` and then loads the time of day. This is the order that was simulated.
 
 A reset of either domain alone can be applied in traffic, with the outcome that the interface
-page states (section Clocks and resets).
+page states (section Clocks and resets). Around a reset of ``clk`` the block refuses accesses to
+core registers. The core sends its restarted status counts to the ring domain before the block
+answers such accesses again, so a status read answered after the reset returns a count from after
+it (the interface page, section Register ring).
 
 Block ports
 -----------

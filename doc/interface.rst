@@ -41,18 +41,25 @@ Reset of ``clk`` alone:
   128 rows of its eight banks (128 cycles) and the hub has reloaded its copies of the
   configuration from the ring domain. The whole interval is about 130 to 200 cycles after the
   synchronized reset ends. The bench waits for ``pN_desc_ready``.
-- All sequence numbers and gap counts restart from zero. Status counters restart from zero.
+- All sequence numbers and gap counts restart from zero. Status counters restart from zero, and
+  status reads that the node answers after the reset return the restarted counts (section
+  Register ring).
 - The configuration registers keep their values, because they live in the ring domain.
-- Ring accesses to core registers (the table below) are refused while the core is in reset and
-  until the node sees the core active again and the reload of the configuration has ended. The
-  core domain shows itself active 64 cycles after its synchronized reset ends, so that even a
-  reset shorter than a ``ring_clk`` cycle is seen by the ring domain, and the reload takes about
-  five ``ring_clk`` cycles more. Refused words pass the node unchanged.
+- Ring accesses to core registers (the table below) are answered until the node sees the core in
+  reset through its synchronizer, and refused from that ``ring_clk`` edge on, at most five
+  ``ring_clk`` cycles after ``rst_n`` falls. A write answered before that edge takes effect with
+  the reload that follows the reset. Accesses stay refused until the node sees the core active
+  again and the reload of the configuration has ended. The core domain shows itself active 64
+  cycles after its synchronized reset ends, so that even a reset shorter than a ``ring_clk`` cycle
+  is seen by the ring domain, and the node answers again from the tenth ``ring_clk`` edge after
+  that. Refused words pass the node unchanged.
 
 Reset of ``ring_clk`` alone:
 
 - Every ring node clears its register, so words in the ring are lost and ``ring_out`` reads idle
-  words during the reset.
+  words during the reset. A word entered at ``ring_in`` in the first three ``ring_clk`` cycles
+  after ``ring_rst_n`` rises can be lost while the nodes' synchronized resets still act. A lost
+  write has no effect.
 - The configuration registers return to their defaults. The core takes the defaults over within
   about 60 ns (four ``ring_clk`` cycles and a few ``clk`` cycles) while traffic goes on. Copies that
   pass I2 after that use the default arrival correction.
@@ -166,7 +173,9 @@ Once ``pN_hdr_valid`` is high, the header and descriptor hold until taken (excep
 of ``clk``). Headers of a pipe leave in the order in which that pipe's copies were accepted.
 Drop markers return no header. With ``pN_hdr_ready`` held high, one header per cycle can leave.
 ``pN_hdr_ready`` may be low for any number of cycles. Nothing is lost, and ``pN_desc_ready`` falls
-once the pipe's parking rows or result queues run short.
+once the pipe's parking rows or result queues run short. A copy frees its parking row and
+result-queue entry as it retires, so up to four more copies of the pipe can wait in the header
+stages.
 
 .. list-table:: Header fields
    :header-rows: 1
@@ -225,11 +234,18 @@ Time of day
 The top holds the time-of-day counter ``{sec[47:0], ns[29:0], frac[15:0]}``. After reset it is zero,
 with an increment of zero, until the first load. In each cycle without a load, ``{ns, frac}`` grows
 by the increment, and when ``ns`` reaches 1,000,000,000 or more it drops by 1,000,000,000 and ``sec``
-grows by one. A load replaces ``sec``, ``ns`` and the increment, and clears ``frac``.
+grows by one. A load replaces ``sec``, ``ns`` and the increment, and clears ``frac``. A load is
+ignored while ``rst_n`` is low, in the cycle in which it rises and in the one or two cycles after
+that, while the core is still in reset.
 
 The hub sees the counter three cycles late (``TOD_LAG``): the time of day used at I2 and E3 in cycle
 t is the counter's value in cycle t - 3. Every figure below is taken from that delayed view, called
 T.
+
+With ``tod_load`` high in cycle L the counter shows the loaded value from cycle L + 1, and every
+``pN_desc_ready`` is low from cycle L + 4. A descriptor transferred in cycle a is checked against
+the counter's value in cycle a - 1, so those transferred in cycles L + 2 and L + 3 wait and are
+checked against the new time.
 
 Arrival time, window and timestamp
 ----------------------------------
@@ -252,7 +268,8 @@ For each accepted descriptor the hub computes, with the pipe's arrival correctio
 
 When the header is formed (E3), with U = T.sec + 1 in that cycle, the timestamp seconds are the
 largest value not above U whose low six bits equal the kept ``S[5:0]``. The timestamp is that
-value and the kept ``ns``. A copy held in the hub longer than about 62 s, by header backpressure,
+value and the kept ``ns``. Seconds count modulo 2^48, so S and the timestamp seconds wrap from
+2^48 - 1 to 0. A copy held in the hub longer than about 62 s, by header backpressure,
 is therefore stamped wrongly.
 
 A time-of-day load starts a drain. From the cycle in which the hub first sees the loaded value,
@@ -293,15 +310,20 @@ before it.
 The order is fixed by the slice from the two oldest keys of each pipe's FIFO:
 
 - Each FIFO is in acceptance order, and a pipe's keys always leave its FIFO in that order.
+- Keys reach a slice in acceptance order, and keys accepted in one cycle reach it in one cycle.
+  Every FIFO entry keeps the cycle in which it entered its FIFO.
 - Keys compare by ordering key, modulo 4 s: key a is older than key b when
   ``(b - a) mod 2^32`` lies in 1 to 2^31 - 1. Two heads exactly 2^31 apart, which the window
   rules out, go in pipe order.
-- A FIFO's second key counts as young as the younger of itself and its head, so a head always
-  goes first.
-- A head is numbered only when no other FIFO's head or second key is strictly older than it.
-  Among equal keys, heads go before second keys, and heads go in pipe order.
-- The group is the longest run of heads, in that order, that meets the group limits above and
-  reaches no second key.
+- The heads are ordered oldest first, and heads with equal keys in pipe order. A head is numbered
+  only in a group that also numbers, ahead of it, every head before it in that order.
+- Another FIFO's second key holds a head back when the second key and its own head are both
+  strictly older than that head, and the second key entered its FIFO no later than the head did
+  (in the same cycle counts as no later). The entry cycles are kept modulo 64, so a second key
+  that has been in its FIFO for more than 32 cycles counts as having entered no later than every
+  head.
+- The group is the longest run of heads, in that order, that meets the group limits above and in
+  which no head is held back.
 
 Consequences that the bench checks:
 
@@ -309,12 +331,14 @@ Consequences that the bench checks:
 - Two copies of one session on different pipes whose ordering keys differ are numbered in key
   order, provided the older one was accepted no later than the younger one and neither pipe's
   keys went backwards between them.
-- Where acceptance order and key order disagree between pipes, or where the keys are equal, the
-  order is free and the bench accepts any order that gives every copy of a session a distinct
+- Equal keys accepted in one cycle by pipes whose FIFOs for that slice hold nothing else are
+  numbered in pipe order.
+- Otherwise, where acceptance order and key order disagree between pipes or the keys are equal,
+  the order is free and the bench accepts any order that gives every copy of a session a distinct
   number and numbers each pipe's copies of that session in acceptance order.
 - Where a pipe's keys go backwards (a correction lowered, or an out-of-range arrival replaced by a
   later time of day), that pipe's keys are still numbered in acceptance order, and keys of other
-  pipes are numbered against the older of the two.
+  pipes are numbered against the one accepted first.
 
 Results for one pipe from several slices in one cycle each go to their own queue, so they never
 conflict. Copies of one session in one group, or in consecutive groups, take consecutive numbers
@@ -410,23 +434,30 @@ node does not have, a write to a read-only register, and any refused access pass
      - Slice event count: keys numbered (``CTRL[2:1]`` = 0), copies numbered (1), drop markers
        numbered (2), groups ended by a bank conflict (3). Counted at the group register. A group
        ends by a bank conflict when the first head left out, in order, conflicts with an earlier
-       head and is neither blocked by a second key nor beyond the lane limit. Cleared when a new
+       head and is neither held back by a second key nor beyond the lane limit. Cleared when a new
        event selection reaches the core, and that cycle's events are not counted. Wraps.
 
 Registers marked core live in the ring domain and have a copy in, or come from, the ``clk``
 domain:
 
 - A write to a configuration register (``CORR_PN``, ``CTRL``) is accepted only while the node's
-  previous transfer to the core has ended (about 40 ns after the previous write) and the core is
-  out of reset. The node then starts a four-phase transfer that the core takes within about 40 ns.
-  A second write in that time is refused and passes unchanged, so the last accepted write always
-  takes effect. Software retries a refused write.
+  previous transfer to the core has ended (about 40 ns after the previous write) and no reset of
+  ``clk`` keeps the node refusing. The node then starts a four-phase transfer that the core takes
+  within about 40 ns. A second write in that time is refused and passes unchanged, so the last
+  accepted write always takes effect. Software retries a refused write.
 - Status registers (``RANGE_ERR_PN``, ``HEADERS_PN``, ``EVENTS``) are read from a ring-domain
-  copy that the core refreshes about every 40 ns. A read is answered within the node's cycle and
-  can be up to about 60 ns old.
-- Every access to a core register is refused while the ``clk`` domain is in reset, as above.
-  Status reads in the first 60 ns after a reset of ``clk`` can still return values from before
-  it.
+  copy that the core refreshes every six ``ring_clk`` cycles (48 ns at 125 MHz, 60 ns at
+  100 MHz). A read is answered within the node's cycle and returns the count as it stood less
+  than nine ``ring_clk`` cycles minus two ``clk`` cycles before the node answers. That is 70.5 ns
+  at the rated clocks and 88.5 ns with ``ring_clk`` at 100 MHz.
+- Accesses to core registers are refused around a reset of ``clk``, as above. The core holds its
+  status shadow through the reset and starts the next transfer 65 ``clk`` cycles after its
+  synchronized reset ends, so the reset never changes the shadow while the ring side can still
+  capture it. The ring-domain copy keeps the count from before the reset until that transfer
+  ends, at most three ``ring_clk`` cycles later (72.1 ns after the synchronized reset ends at the
+  rated clocks, 78.1 ns with ``ring_clk`` at 100 MHz). This is at least six ``ring_clk`` cycles
+  before the node answers again, so a status read returns a count from before the reset only when
+  the node answers it before it refuses.
 
 Partition boundaries
 --------------------

@@ -63,7 +63,8 @@ synchronized level that tells a ring node that its core is active:
        so the registers hold still while the core captures them.
    * - status, core to ring
      - The same handshake in the other direction, repeated continuously from a core-domain
-       shadow taken at each rising request.
+       shadow taken at each rising request. A reset of ``clk`` holds the shadow, and no request
+       rises until 64 cycles after the reset ends.
    * - core active, core to ring
      - A flop in the core domain, two-flop synchronizer in the ring domain. Its rising edge starts
        a configuration reload.
@@ -148,12 +149,15 @@ Slice
    * - 6
      - S1
      - The key is in its pipe's FIFO (16 entries of flops). The FIFO's head and second entries
-       are registers.
+       are registers. Each entry keeps the six bits of the slice's entry count from the cycle in
+       which it entered, and a flag set once it has been held for 32 cycles. The count advances
+       in every cycle in which a FIFO of the slice holds or takes a key.
    * - 6
      - S2
      - Merge: 18 comparisons of 32-bit keys (six head against head, twelve second against
-       head), bank and session matches of the heads, and the longest prefix of the order (see the
-       interface page). Taken heads leave their FIFOs and a credit returns for each.
+       head), twelve comparisons of entry counts (second against head), bank and session matches
+       of the heads, and the longest prefix of the order (see the interface page). Taken heads
+       leave their FIFOs and a credit returns for each.
    * - 7
      - S3
      - Group register, one position per pipe, with the order of its keys. Count terms of each key
@@ -281,7 +285,11 @@ pipe and two slices, four credits, four result-queue entries and four parking ro
 of three, and slices and spine that may take any number of cycles. The pipeline model has two
 pipes, two lanes and one bank with two sessions. It is checked in two parts, the numbering with
 one key value and the merge with three key values and FIFOs two deep, because the product of
-both did not finish in five minutes.
+both did not finish in five minutes. The merge part keeps the order in which the FIFO entries
+arrived, with entries of one cycle as equals. It keeps no entry cycles, so an entry can expire
+between any two cycles, oldest first and together with the entries of its own cycle. This covers
+the expiry after 32 cycles and every earlier one, but not the six-bit entry count that the RTL
+compares modulo 64.
 
 .. list-table::
    :header-rows: 1
@@ -303,22 +311,35 @@ both did not finish in five minutes.
      - fails, as it must
    * - A merge that sees only the FIFO heads
      - fails, as it must
+   * - A second key that entered in the same cycle as a head does not hold it back
+     - fails, as it must
+   * - An expired second key holds back no head
+     - fails, as it must
    * - A ready that stays high while I1 holds two descriptors
      - fails, as it must (I1 overflows when a load is seen in the first cycle after a drain)
 
 The last row is why ``pN_desc_ready`` falls in the same cycle as the hold of I1 and I2 starts: it
 is computed from the step input, one cycle ahead of the hold register, so I1 never holds two
 descriptors. The reserve of three is exact, because credits are counted as a descriptor leaves
-I2, and the drain needs one quiet cycle of the two it waits. A key is numbered before a younger
-key of another pipe if it was accepted no later and no key ahead of it in its own FIFO is
-younger.
+I2, and the drain needs one quiet cycle of the two it waits.
+
+A key is numbered before a younger key of another pipe if it was accepted no later and no key ahead
+of it in its own FIFO is younger. This holds with the merge rule of the interface page, in which
+a second key holds back only the heads that entered no earlier than it, and an expired second key
+counts as having entered no later than every head. Each of the three merge variants in the table
+breaks it in the same way. A head of key value 2 is numbered in one group with the head of key
+value 1 of another FIFO, ahead of that FIFO's second key of key value 1, which entered no later
+than the head of key value 2. In the entry-order variants that second key entered in the same
+cycle as the head or has expired.
 
 The models leave out the resets, the ring, the configuration transfers, the drop-numbering
 option, more than two lanes, groups on two banks, the 32-bit wrap and the modulo-4 s compare.
 Their counterexamples are scenarios of the block bench: the drain resume with and without a
 second load (``test=order``), a session left out for one to five cycles between its groups, so
 that its base comes from each forwarding distance and from the bank (``test=sessions``), and a
-second key that holds back another pipe's head (``test=sessions``).
+second key that holds back another pipe's head (``test=sessions``). The slice unit bench has
+cases for both entry-order variants: a second key that holds back a head that entered in the
+same cycle, and second keys held for more than 32 cycles.
 
 RTL freeze
 ----------

@@ -1,6 +1,6 @@
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -158,7 +158,8 @@
+@@ -162,7 +162,8 @@
       - S3
       - Group register, one position per pipe, with the order of its keys. Count terms of each key
         (earlier copies of its session in the group, drop markers since the last of them, whether
@@ -10,7 +10,7 @@
     * - 8
       - S4
       - Bank read address register. Each bank is read at most once. The macro samples the address
-@@ -245,9 +246,134 @@
+@@ -249,9 +250,134 @@
  Each node registers the passing word once on ``ring_clk``. Reads are answered from ring-domain
  registers in the same cycle. The hub keeps the four corrections in the ring domain and their
  copies in the core, and eight status counters in the core with ring-domain copies. A slice keeps
@@ -159,7 +159,7 @@
     * - ``rst_n``
       - in
       - Asynchronous active-low reset of the ``clk`` domain.
-@@ -276,10 +276,97 @@
+@@ -293,10 +293,100 @@
  
  - a copy gets ``seq + 1`` as its sequence number and reports ``gap``. The state becomes
    ``{seq + 1, 0}``.
@@ -238,8 +238,11 @@
 +  numbering order. A drop marker's rule is seen only in the next copy of its session.
 +
 +A testbench accepts, for each session, any switch point between two of its keys that these
-+bounds allow. A key can wait in its FIFO for any time while other pipes offer older keys, so no
-+bound in time is given for keys accepted before W.
++bounds allow. Behind the keys of its own pipe, a key is held back only by heads that go before
++it, by older second keys that entered their FIFO no later than it, and by bank conflicts with a
++head that goes before it. While other pipes keep offering older keys on its bank, or hold older
++heads that wait, it can wait without bound, so no bound in time is given for keys accepted
++before W.
 +
 +A capture clears ``EVENTS`` only when it changes bits 2:1, as without the option. A write that
 +changes only bit 0, and the reload after a reset of ``ring_clk`` alone while bits 2:1 are 0, leave
@@ -258,8 +261,8 @@
  Numbering order
  ---------------
  
-@@ -317,8 +404,10 @@
-   pipes are numbered against the older of the two.
+@@ -341,8 +431,10 @@
+   pipes are numbered against the one accepted first.
  
  Results for one pipe from several slices in one cycle each go to their own queue, so they never
 -conflict. Copies of one session in one group, or in consecutive groups, take consecutive numbers
@@ -271,7 +274,7 @@
  
  Throughput
  ----------
-@@ -399,9 +488,9 @@
+@@ -423,9 +515,9 @@
       - ``CTRL``
       - RW, core
       - 0
@@ -284,13 +287,13 @@
     * - 2 + s
       - 0x001
       - ``EVENTS``
-@@ -410,8 +499,9 @@
+@@ -434,8 +526,9 @@
       - Slice event count: keys numbered (``CTRL[2:1]`` = 0), copies numbered (1), drop markers
         numbered (2), groups ended by a bank conflict (3). Counted at the group register. A group
         ends by a bank conflict when the first head left out, in order, conflicts with an earlier
--       head and is neither blocked by a second key nor beyond the lane limit. Cleared when a new
+-       head and is neither held back by a second key nor beyond the lane limit. Cleared when a new
 -       event selection reaches the core, and that cycle's events are not counted. Wraps.
-+       head and is neither blocked by a second key nor beyond the lane limit. Cleared when a
++       head and is neither held back by a second key nor beyond the lane limit. Cleared when a
 +       capture changes bits 2:1 of ``CTRL`` in the core, and that cycle's events are not counted.
 +       Wraps.
  

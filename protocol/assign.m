@@ -3,7 +3,7 @@ const
   -- parts. Numbering depends only on the sequence of groups, which equal
   -- keys arriving one per pipe and cycle can already form, so the pipeline
   -- runs with one key value and no FIFO depth. The merge alone runs with
-  -- every order of three key values.
+  -- every order of three key values and of the entries' arrival.
   NUMBERING: true;
 
   PIPES: 2;
@@ -17,6 +17,12 @@ const
 
   -- the merge compares second keys as well as heads
   SECOND_KEYS: true;
+
+  -- a second key that entered in the same cycle as a head holds it back
+  SAME_CYCLE_HOLDS: true;
+
+  -- an expired second key counts as having entered no later than every head
+  EXPIRED_HOLDS: true;
 
   -- cycles after the last offer by which every key must be numbered: the
   -- merge takes at least one key a cycle, and S4 to S6 take three more
@@ -33,18 +39,19 @@ type
   session_t: scalarset(SESSIONS);
   key_value_t: 0..KEYS-1;
   source_t: 0..3;
-  candidate_t: 0..2*PIPES-1;
-  candidate_count_t: 0..2*PIPES;
+  pipe_count_t: 0..PIPES;
 
   -- offered key of a pipe: none, a copy or a drop marker
   kind_t: enum { none, copy, drop };
 
-  -- wait[p] counts the entries of FIFO p that arrived no later than this one
+  -- wait[p] counts the entries of FIFO p that arrived no later than this
+  -- one, which is all the merge needs of the entry cycles
   entry_t: record
     session: session_t;
     drop: boolean;
     key: key_value_t;
     wait: array [pipe_t] of fill_t;
+    expired: boolean;
   end;
 
   fifo_t: record
@@ -126,46 +133,44 @@ begin
   return g[s].live;
 end;
 
--- candidate c is the head (c even) or second entry (c odd) of FIFO c / 2
-function candidate_pipe(c: candidate_t): pipe_t;
+-- head order: older key first, then pipe order
+function precedes(a: pipe_t; b: pipe_t): boolean;
 begin
-  return c / 2;
+  if fifo[a].entries[0].key != fifo[b].entries[0].key then
+    return fifo[a].entries[0].key < fifo[b].entries[0].key;
+  end;
+  return a < b;
 end;
 
-function candidate_is_head(c: candidate_t): boolean;
+-- entry i of FIFO q arrived strictly before entry j of FIFO p
+function arrived_before(q: pipe_t; i: slot_t; p: pipe_t; j: slot_t): boolean;
 begin
-  return c % 2 = 0;
+  return i < fifo[p].entries[j].wait[q] & !(j < fifo[q].entries[i].wait[p]);
 end;
 
-function present(c: candidate_t): boolean;
-begin
-  return fifo[candidate_pipe(c)].fill > c % 2 & (SECOND_KEYS | candidate_is_head(c));
-end;
-
-function effective_key(c: candidate_t): key_value_t;
+-- the second key of FIFO q holds back the head of FIFO p
+function holds_back(q: pipe_t; p: pipe_t): boolean;
 var
-  p: pipe_t;
+  older: boolean;
+  entered_first: boolean;
 begin
-  p := candidate_pipe(c);
-  if candidate_is_head(c) then
-    return fifo[p].entries[0].key;
+  if !SECOND_KEYS | q = p | fifo[q].fill < 2 then
+    return false;
   end;
-  if fifo[p].entries[1].key > fifo[p].entries[0].key then
-    return fifo[p].entries[1].key;
+  older := fifo[q].entries[1].key < fifo[p].entries[0].key
+           & fifo[q].entries[0].key < fifo[p].entries[0].key;
+  if !older then
+    return false;
   end;
-  return fifo[p].entries[0].key;
-end;
-
--- merge order: older key first, then heads before second keys, then pipe order
-function precedes(a: candidate_t; b: candidate_t): boolean;
-begin
-  if effective_key(a) != effective_key(b) then
-    return effective_key(a) < effective_key(b);
+  if fifo[q].entries[1].expired then
+    return EXPIRED_HOLDS;
   end;
-  if candidate_is_head(a) != candidate_is_head(b) then
-    return candidate_is_head(a);
+  if SAME_CYCLE_HOLDS then
+    entered_first := 1 < fifo[p].entries[0].wait[q];
+  else
+    entered_first := arrived_before(q, 1, p, 0);
   end;
-  return candidate_pipe(a) < candidate_pipe(b);
+  return entered_first & !fifo[p].entries[0].expired;
 end;
 
 -- S4: each key's row is read, and a forwarded key needs no word
@@ -243,18 +248,17 @@ begin
   end;
 end;
 
--- S2 and S3: order the heads and second keys, take the longest run of heads
--- that meets the group limits, and form each key's terms
+-- S2 and S3: order the heads, take the longest run of them that meets the
+-- group limits and in which no head is held back, and form each key's terms
 procedure merge(var g: group_t; var taken: taken_t);
 var
-  order: array [candidate_t] of candidate_t;
-  count: candidate_count_t;
-  used: array [candidate_t] of boolean;
-  best: candidate_t;
+  order: array [pipe_t] of pipe_t;
+  count: pipe_count_t;
+  used: array [pipe_t] of boolean;
+  best: pipe_t;
   found: boolean;
   size: lane_count_t;
   stop: boolean;
-  c: candidate_t;
   p: pipe_t;
   monotone: boolean;
   any_waiting: boolean;
@@ -268,13 +272,13 @@ begin
   end;
 
   count := 0;
-  for x: candidate_t do
+  for x: pipe_t do
     used[x] := false;
   end;
-  for n: candidate_t do
+  for n: pipe_t do
     found := false;
-    for x: candidate_t do
-      if present(x) & !used[x] then
+    for x: pipe_t do
+      if fifo[x].fill > 0 & !used[x] then
         if !found then
           best := x;
           found := true;
@@ -292,11 +296,10 @@ begin
 
   size := 0;
   stop := false;
-  for n: candidate_t do
+  for n: pipe_t do
     if !stop & n < count then
-      c := order[n];
-      p := candidate_pipe(c);
-      if !candidate_is_head(c) | size = LANES then
+      p := order[n];
+      if size = LANES then
         stop := true;
       else
         for l: lane_t do
@@ -304,6 +307,11 @@ begin
             if g[l].session != fifo[p].entries[0].session then
               stop := true;
             end;
+          end;
+        end;
+        for q: pipe_t do
+          if holds_back(q, p) then
+            stop := true;
           end;
         end;
       end;
@@ -393,6 +401,20 @@ begin
   end;
 end;
 
+function unexpired_entry(): boolean;
+begin
+  for p: pipe_t do
+    for i: slot_t do
+      if i < fifo[p].fill then
+        if !fifo[p].entries[i].expired then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 procedure pop_head(p: pipe_t);
 begin
   alias f: fifo[p] do
@@ -424,6 +446,7 @@ begin
       f.entries[f.fill].session := s;
       f.entries[f.fill].drop := kind = drop;
       f.entries[f.fill].key := key;
+      f.entries[f.fill].expired := false;
       f.fill := f.fill + 1;
     end;
   end;
@@ -562,6 +585,46 @@ ruleset kind_0: kind_t; session_0: session_t; key_0: key_value_t;
     else
       assert quiet_cycles < DRAIN_LIMIT "key not numbered in time after the last offer";
       quiet_cycles := quiet_cycles + 1;
+    end;
+  end;
+end;
+
+-- entries expire oldest first and at no fixed age, which covers the 32
+-- cycles of the design and every other age
+rule "entries expire"
+  KEYS > 1 & unexpired_entry()
+==>
+var
+  first: array [pipe_t] of slot_t;
+  waiting: array [pipe_t] of boolean;
+  oldest: array [pipe_t] of boolean;
+begin
+  for p: pipe_t do
+    waiting[p] := false;
+    for i: slot_t do
+      if !waiting[p] & i < fifo[p].fill then
+        if !fifo[p].entries[i].expired then
+          first[p] := i;
+          waiting[p] := true;
+        end;
+      end;
+    end;
+  end;
+
+  for p: pipe_t do
+    oldest[p] := waiting[p];
+    for q: pipe_t do
+      if q != p & waiting[p] & waiting[q] then
+        if arrived_before(q, first[q], p, first[p]) then
+          oldest[p] := false;
+        end;
+      end;
+    end;
+  end;
+
+  for p: pipe_t do
+    if oldest[p] then
+      fifo[p].entries[first[p]].expired := true;
     end;
   end;
 end;

@@ -428,20 +428,58 @@ package mts_model;
         position[copies[i]] = int'(r.seq);
       end
 
-      // precedences among copies
-      foreach (copies[i]) begin
-        foreach (copies[j]) begin
-          if (i != j && must_precede(copies[i], copies[j])) begin
-            exact_pairs++;
-            if (position.exists(copies[i]) && position.exists(copies[j])) begin
-              if (position[copies[i]] > position[copies[j]]) begin
-                report(session, "two copies numbered against a fixed order");
-                if (errors <= 40) begin
-                  $display("  the first must precede the second:");
-                  $display("%s", describe(copies[i]));
-                  $display("%s", describe(copies[j]));
+      // precedences among copies. a pipe's own copies go in acceptance order, so one pass over
+      // each pipe checks them, and only pairs of two pipes go through the rules. a session of
+      // thousands of copies from one pipe then costs no quadratic time
+      begin
+        int of_pipe[4][$];
+        int highest;
+        int earlier;
+        int later;
+        foreach (copies[i]) begin
+          of_pipe[records[copies[i]].pipe].push_back(copies[i]);
+        end
+        for (int p = 0; p < 4; p++) begin
+          exact_pairs += of_pipe[p].size() * (of_pipe[p].size() - 1) / 2;
+          highest = -1;
+          foreach (of_pipe[p][i]) begin
+            if (!position.exists(of_pipe[p][i])) begin
+              continue;
+            end
+            if (highest >= 0 && position[highest] > position[of_pipe[p][i]]) begin
+              report(session, "two copies numbered against a fixed order");
+              if (errors <= 40) begin
+                $display("  the first must precede the second:");
+                $display("%s", describe(highest));
+                $display("%s", describe(of_pipe[p][i]));
+              end
+              return;
+            end
+            highest = of_pipe[p][i];
+          end
+        end
+        for (int p = 0; p < 4; p++) begin
+          for (int q = 0; q < 4; q++) begin
+            if (p == q) begin
+              continue;
+            end
+            foreach (of_pipe[p][i]) begin
+              foreach (of_pipe[q][j]) begin
+                earlier = of_pipe[p][i];
+                later = of_pipe[q][j];
+                if (must_precede(earlier, later)) begin
+                  exact_pairs++;
+                  if (position.exists(earlier) && position.exists(later) &&
+                      position[earlier] > position[later]) begin
+                    report(session, "two copies numbered against a fixed order");
+                    if (errors <= 40) begin
+                      $display("  the first must precede the second:");
+                      $display("%s", describe(earlier));
+                      $display("%s", describe(later));
+                    end
+                    return;
+                  end
                 end
-                return;
               end
             end
           end

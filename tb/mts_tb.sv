@@ -242,6 +242,16 @@ module mts_tb;
 
   int          scenario_mark = 0;
 
+  // one session and arrival offset a pipe, and a single copy that cuts in on one pipe
+  bit          fixed_on = 0;
+  int          fixed_session[4];
+  longint      fixed_offset[4];
+  bit          cut_in_pending = 0;
+  int          cut_in_pipe = 0;
+  int          cut_in_session = 0;
+  longint      cut_in_offset = 0;
+  longint      cut_in_cycle = -1;
+
   int          latency_max = 0;
   int          latency_calm_count = 0;
   int          latency_hist[int];
@@ -367,6 +377,15 @@ module mts_tb;
     bit [31:0] arrival;
     int session;
     bit drop;
+    if (fixed_on) begin
+      session = fixed_session[pipe];
+      arrival = arrival_for(pipe, fixed_offset[pipe]);
+      if (cut_in_pending && pipe == cut_in_pipe) begin
+        session = cut_in_session;
+        arrival = arrival_for(pipe, cut_in_offset);
+      end
+      return make_desc(session, 0, arrival[31:30], arrival[29:0], random_opaque());
+    end
     drop = rng.below(gen_drop_in) == 0;
     case (gen_kind)
       GEN_PEAK: begin
@@ -867,6 +886,10 @@ module mts_tb;
       if (valid && desc_ready[p] === 1'b1 && monitors_on) begin
         record_transfer(p, cyc, data);
         keys_session[data[33:32]].push_back(int'(data[43:32]));
+        if (fixed_on && cut_in_pending && p == cut_in_pipe) begin
+          cut_in_pending = 0;
+          cut_in_cycle = cyc;
+        end
         if (!(gen_on[p] && gen_kind != GEN_OFF)) begin
           void'(offers[p].pop_front());
         end
@@ -1674,6 +1697,92 @@ module mts_tb;
       fail($sformatf("only %0d copies were free of backpressure and bank conflicts",
                      latency_calm_count));
     end
+    conflict_recovery();
+    end_run();
+  endtask
+
+  // every pipe sends one session of slice 0 on a bank of its own, and pipe 0 stamps its copies
+  // 100 ns older, as a pipe with a longer path does. one older copy on pipe 2 for pipe 0's bank
+  // then holds pipe 0's head back for a group, and from 50 cycles later the block must again
+  // take four copies a cycle within the latency limit
+  task automatic conflict_recovery();
+    int row[4];
+    int waited;
+    longint first;
+    longint count;
+    int latency;
+    int worst;
+    accepted slowest;
+    row = '{10, 20, 30, 40};
+    ready_all(READY_ON, 100);
+    for (int p = 0; p < 4; p++) begin
+      fixed_session[p] = 4 * p + 32 * row[p];
+      fixed_offset[p] = p == 0 ? -100 : 0;
+    end
+    cut_in_pipe = 2;
+    cut_in_session = 32 * (row[0] + 1);
+    cut_in_offset = -200;
+    fixed_on = 1;
+    generators(GEN_WORKLOAD, 100);
+    cycles(250);
+
+    cut_in_pending = 1;
+    waited = 0;
+    while (cut_in_pending && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (cut_in_pending) begin
+      fail("the copy on pipe 0's bank was never accepted");
+      cut_in_pending = 0;
+      cut_in_cycle = cyc;
+    end
+    while (cyc < cut_in_cycle + 49) begin
+      @(posedge clk);
+    end
+
+    first = cyc;
+    count = transfers;
+    cycles(4000);
+    count = transfers - count;
+    quiesce();
+    fixed_on = 0;
+
+    // every copy of the window, from its transfer to its header's first cycle
+    worst = 0;
+    slowest = null;
+    foreach (all_desc[i]) begin
+      if (all_desc[i].cycle <= first || all_desc[i].cycle > first + 4000) begin
+        continue;
+      end
+      if (!all_desc[i].has_header) begin
+        fail($sformatf("pipe %0d: copy of cycle %0d after the bank conflict returned no header",
+                       all_desc[i].pipe, all_desc[i].cycle));
+        continue;
+      end
+      latency = int'(all_desc[i].first_valid - all_desc[i].cycle);
+      if (latency > worst) begin
+        worst = latency;
+        slowest = all_desc[i];
+      end
+    end
+    $display("bank conflict on pipe 2 in cycle %0d, window of cycles %0d to %0d", cut_in_cycle,
+             first + 1, first + 4000);
+    $display("FIGURE conflict_copies_per_cycle %0.4f", rate(count, 4000));
+    $display("FIGURE conflict_latency_cycles %0d", worst);
+    if (count * 100 < 399 * 4000) begin
+      fail($sformatf("%0.4f copies per cycle after one bank conflict, expected at least 3.99",
+                     rate(count, 4000)));
+    end
+    if (worst > LATENCY_LIMIT) begin
+      fail($sformatf("pipe %0d: copy of cycle %0d took %0d cycles to its header after one bank conflict",
+                     slowest.pipe, slowest.cycle, worst));
+    end
+  endtask
+
+  task automatic test_conflict_recovery();
+    start(48'd700, 30'd400000000, 32'h0000_BDA1);
+    conflict_recovery();
     end_run();
   endtask
 
@@ -2760,6 +2869,7 @@ module mts_tb;
     case (test_name)
       "workload":     test_workload();
       "peak":         test_peak();
+      "conflict_recovery": test_conflict_recovery();
       "idle":         test_idle();
       "core_reset":   test_core_reset();
       "ring_reset":   test_ring_reset();

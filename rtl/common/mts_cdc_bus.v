@@ -13,18 +13,33 @@ module mts_cdc_bus #(
 
     reg             req;
     reg [WIDTH-1:0] shadow;
+    reg [6:0]       settle;
     wire            ack_seen;
+    wire            start;
 
     reg             ack;
     reg             req_last;
     wire            req_seen;
     wire            req_rise;
 
+    // a source reset drops the request while the destination may still capture it, so the
+    // shadow holds and no transfer starts until 64 cycles after the reset, which outlasts
+    // three destination cycles at the slowest ring clock
+    always @(posedge src_clk) begin
+        if (src_rst) begin
+            settle <= 7'd0;
+        end else if (!settle[6]) begin
+            settle <= settle + 7'd1;
+        end
+    end
+
+    assign start = settle[6] && !req && !ack_seen;
+
     // source side: a new transfer starts as soon as the previous one has closed
     always @(posedge src_clk) begin
         if (src_rst) begin
             req <= 1'b0;
-        end else if (!req && !ack_seen) begin
+        end else if (start) begin
             req <= 1'b1;
         end else if (req && ack_seen) begin
             req <= 1'b0;
@@ -33,7 +48,7 @@ module mts_cdc_bus #(
 
     // the shadow holds still from the rising request until the acknowledge returns
     always @(posedge src_clk) begin
-        if (!req && !ack_seen) begin
+        if (start) begin
             shadow <= src_data;
         end
     end

@@ -4,11 +4,16 @@ module mts_slice_fifo (
     input  wire        scan_en,
     input  wire        push,
     input  wire [42:0] push_entry,
+    input  wire [5:0]  entry_time,
     input  wire        pop,
     output reg         head_valid,
     output reg  [42:0] head,
+    output reg  [5:0]  head_time,
+    output reg         head_expired,
     output reg         second_valid,
     output wire [31:0] second_key,
+    output reg  [5:0]  second_time,
+    output reg         second_expired,
     output reg         credit
 );
 
@@ -19,6 +24,9 @@ module mts_slice_fifo (
     reg  [BODY-1:0] body_write;
     reg  [42:0]     second;
     wire [42:0]     body_chain [0:BODY];
+    wire [6:0]      body_time_chain [0:BODY];
+    wire            head_expiring;
+    wire            second_expiring;
 
     wire [4:0]      kept;
     wire [4:0]      count_next;
@@ -38,6 +46,11 @@ module mts_slice_fifo (
     assign second_from_body = pop && count >= 5'd3;
     assign second_from_push = push && kept == 5'd1;
     assign body_push        = push && kept >= 5'd2;
+
+    // an entry expires once it has been held for 32 cycles of the entry clock, which counts
+    // modulo 64, so the merge compares only entries younger than that
+    assign head_expiring   = entry_time == {~head_time[5], head_time[4:0]};
+    assign second_expiring = entry_time == {~second_time[5], second_time[4:0]};
 
     genvar n;
 
@@ -86,30 +99,53 @@ module mts_slice_fifo (
     // head, second and body entries
     always @(posedge storage_clk) begin
         if (head_from_second) begin
-            head <= second;
+            head         <= second;
+            head_time    <= second_time;
+            head_expired <= second_expired || second_expiring;
         end else if (head_from_push) begin
-            head <= push_entry;
+            head         <= push_entry;
+            head_time    <= entry_time;
+            head_expired <= 1'b0;
+        end else if (head_expiring) begin
+            head_expired <= 1'b1;
         end
         if (second_from_body) begin
-            second <= body_chain[BODY];
+            second         <= body_chain[BODY];
+            second_time    <= body_time_chain[BODY][5:0];
+            second_expired <= body_time_chain[BODY][6];
         end else if (second_from_push) begin
-            second <= push_entry;
+            second         <= push_entry;
+            second_time    <= entry_time;
+            second_expired <= 1'b0;
+        end else if (second_expiring) begin
+            second_expired <= 1'b1;
         end
     end
 
-    assign body_chain[0] = 43'd0;
+    assign body_chain[0]     = 43'd0;
+    assign body_time_chain[0] = 7'd0;
 
     generate
         for (n = 0; n < BODY; n = n + 1) begin : g_body
-            reg [42:0] entry;
+            reg  [42:0] entry;
+            reg  [5:0]  time_in;
+            reg         expired;
+            wire        expiring;
+
+            assign expiring = entry_time == {~time_in[5], time_in[4:0]};
 
             always @(posedge storage_clk) begin
                 if (body_push && body_write[n]) begin
-                    entry <= push_entry;
+                    entry   <= push_entry;
+                    time_in <= entry_time;
+                    expired <= 1'b0;
+                end else if (expiring) begin
+                    expired <= 1'b1;
                 end
             end
 
-            assign body_chain[n+1] = body_chain[n] | ({43{body_read[n]}} & entry);
+            assign body_chain[n+1]     = body_chain[n] | ({43{body_read[n]}} & entry);
+            assign body_time_chain[n+1] = body_time_chain[n] | ({7{body_read[n]}} & {expired || expiring, time_in});
         end
     endgenerate
 

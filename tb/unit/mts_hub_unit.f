@@ -17,3 +17,5 @@ rtl/hub/mts_hub_egress.v
 rtl/hub/mts_hub_regs.v
 rtl/hub/mts_hub.v
 tb/unit/mts_hub_unit_tb.sv
+tb/unit/mts_cdc_watch.sv
+tb/unit/mts_hub_watch.sv

@@ -888,6 +888,13 @@ module mts_hub_unit_tb;
                    latency_checked, range_seen, drops_seen, corr_switches, error_headers);
             errors = errors + 1;
         end
+        // the crossing watches, bound from mts_hub_watch.sv
+        if (dut.u_regs.u_status_watch.windows == 0 || dut.u_regs.u_config_watch.windows == 0) begin
+            $error("the crossing watches saw no transfer");
+            errors = errors + 1;
+        end
+        errors = errors + dut.u_regs.u_status_watch.changes + dut.u_regs.u_config_watch.changes;
+
         $display("headers %0d (%0d flagged), drops %0d, range errors %0d, latencies checked %0d, correction changes %0d",
                  copies_seen, error_headers, drops_seen, range_seen, latency_checked, corr_switches);
         $display("drain cycles with ready low %0d, most keys held by a slice %0d, most credits owed %0d, ring words lost %0d, refused %0d, cycles %0d",

@@ -16,3 +16,5 @@ rtl/slice/mts_slice_lanes.v
 rtl/slice/mts_slice_merge.v
 rtl/slice/mts_slice.v
 tb/unit/mts_slice_unit_tb.sv
+tb/unit/mts_cdc_watch.sv
+tb/unit/mts_slice_watch.sv

@@ -50,6 +50,7 @@ module mts_slice_unit_tb;
 
     // reference model state
     logic [44:0] model_fifo [4][$];
+    int          model_entry_edge [4][$];
     logic [31:0] model_seq [1024];
     logic [31:0] model_gap [1024];
     logic [63:0] expect_data [4][$];
@@ -90,6 +91,7 @@ module mts_slice_unit_tb;
     task automatic model_reset();
         for (int p = 0; p < 4; p++) begin
             model_fifo[p].delete();
+            model_entry_edge[p].delete();
             expect_data[p].delete();
             expect_edge[p].delete();
             credits[p] = 16;
@@ -104,6 +106,24 @@ module mts_slice_unit_tb;
         end
         model_pop = 4'd0;
     endtask
+
+    // entry order of a second key against another pipe's head. the slice keeps entry times
+    // modulo 64, so a second key held for more than 32 cycles counts as no later than any head,
+    // and a head held that long as earlier than any second key held for less
+    function automatic bit entered_no_later(input int pipe, input int head_pipe);
+        int second_held;
+        int head_held;
+
+        second_held = edge_count - model_entry_edge[pipe][1];
+        head_held   = edge_count - model_entry_edge[head_pipe][0];
+        if (second_held > 32) begin
+            return 1'b1;
+        end
+        if (head_held > 32) begin
+            return 1'b0;
+        end
+        return model_entry_edge[pipe][1] <= model_entry_edge[head_pipe][0];
+    endfunction
 
     // one merge step of the numbering order, written as a walk over the sorted candidates
     task automatic model_step();
@@ -136,7 +156,7 @@ module mts_slice_unit_tb;
             for (int j = 0; j < 4; j++) begin
                 if (j != best && model_fifo[j].size() > 1) begin
                     younger = older(model_fifo[j][0][31:0], model_fifo[j][1][31:0]) ? model_fifo[j][1][31:0] : model_fifo[j][0][31:0];
-                    if (older(younger, model_fifo[best][0][31:0])) begin
+                    if (older(younger, model_fifo[best][0][31:0]) && entered_no_later(j, best)) begin
                         stop = 1'b1;
                     end
                 end
@@ -173,6 +193,7 @@ module mts_slice_unit_tb;
             int          distance;
 
             word = model_fifo[order[n]].pop_front();
+            void'(model_entry_edge[order[n]].pop_front());
             model_pop[order[n]] = 1'b1;
             session = local_of(word);
             distance = edge_count - last_group_edge[session];
@@ -225,6 +246,7 @@ module mts_slice_unit_tb;
             for (int p = 0; p < 4; p++) begin
                 if (key_valid[p] && key_data[45*p+32 +: 2] == SLICE) begin
                     model_fifo[p].push_back(key_data[45*p +: 45]);
+                    model_entry_edge[p].push_back(edge_count);
                 end
             end
 
@@ -370,6 +392,94 @@ module mts_slice_unit_tb;
         end
     endtask
 
+    // result numbers of the directed order cases
+    bit          watch = 1'b0;
+    logic [31:0] watched [4][$];
+
+    always @(posedge clk) begin
+        for (int p = 0; p < 4; p++) begin
+            if (watch && res_valid[p]) begin
+                watched[p].push_back(res_data[64*p +: 32]);
+            end
+        end
+    end
+
+    task automatic expect_number(input string what, input int pipe, input int index, input logic [31:0] wanted);
+        if (index >= watched[pipe].size()) begin
+            $error("%s: pipe %0d has no result %0d", what, pipe, index);
+            errors++;
+        end else if (watched[pipe][index] !== wanted) begin
+            $error("%s: pipe %0d result %0d has seq %0d, expected %0d", what, pipe, index, watched[pipe][index], wanted);
+            errors++;
+        end
+    endtask
+
+    // held offers start together on the next edge
+    task automatic release_offers();
+        for (int p = 0; p < 4; p++) begin
+            watched[p].delete();
+        end
+        watch = 1'b1;
+        @(posedge clk);
+        hold_traffic = 1'b0;
+        drain();
+        watch = 1'b0;
+    endtask
+
+    // pipe 2 offers the oldest keys, one per cycle, on the bank of pipe 0's session but in
+    // another row. every group then ends at pipe 0's head, and the other pipes queue up behind
+    // it until pipe 2 runs dry
+    task automatic stall_offers(input int count, input logic [31:0] first_key);
+        for (int n = 0; n < count; n++) begin
+            offer(2, 0, 1'b0, session_of(6, 40), first_key + n);
+        end
+    endtask
+
+    // pipe 0 enters its keys in cycles 0, 1 and 3, pipe 1 its key in cycle 2 and pipe 3 in
+    // cycle 3. pipe 0's second key of cycle 1 holds back pipe 1's head and the one of cycle 3
+    // does not, but it holds back pipe 3's head, which entered in the same cycle
+    task automatic entry_order_case();
+        logic [11:0] session;
+        logic [31:0] base;
+
+        session = session_of(6, 41);
+        base    = model_seq[session[11:2]];
+        hold_traffic = 1'b1;
+        stall_offers(4, 32'd10000);
+        offer(0, 0, 1'b0, session, 32'd10100);
+        offer(0, 0, 1'b0, session, 32'd10101);
+        offer(0, 1, 1'b0, session, 32'd10102);
+        offer(1, 2, 1'b0, session, 32'd10110);
+        offer(3, 3, 1'b0, session, 32'd10120);
+        release_offers();
+
+        expect_number("entry order", 0, 0, base + 1);
+        expect_number("entry order", 0, 1, base + 2);
+        expect_number("entry order", 1, 0, base + 3);
+        expect_number("entry order", 0, 2, base + 4);
+        expect_number("entry order", 3, 0, base + 5);
+    endtask
+
+    // pipe 0 enters two keys, the second second_entry cycles after the first, and pipe 1 a
+    // younger key head_entry cycles after pipe 0's first, while pipe 2 stalls the merge for
+    // stall cycles. held_back tells whether pipe 0's second key holds back pipe 1's head
+    task automatic expiry_case(input string what, input int stall, input int second_entry, input int head_entry, input bit held_back);
+        logic [11:0] session;
+        logic [31:0] base;
+
+        session = session_of(6, 41);
+        base    = model_seq[session[11:2]];
+        hold_traffic = 1'b1;
+        stall_offers(stall, 32'd20000);
+        offer(0, 0, 1'b0, session, 32'd20100);
+        offer(0, second_entry - 1, 1'b0, session, 32'd20101);
+        offer(1, head_entry, 1'b0, session, 32'd20110);
+        release_offers();
+
+        expect_number(what, 0, 1, base + (held_back ? 2 : 3));
+        expect_number(what, 1, 0, base + (held_back ? 3 : 2));
+    endtask
+
     logic [11:0] s_a;
     logic [11:0] s_b;
     logic [11:0] s_c;
@@ -453,6 +563,14 @@ module mts_slice_unit_tb;
         @(posedge clk);
         hold_traffic = 1'b0;
         drain();
+
+        // entry order, and entries held for more than 32 cycles. a second key that entered one
+        // cycle after the head holds it back once both have expired, but not while only the head
+        // has, nor when it entered 34 cycles after the head
+        entry_order_case();
+        expiry_case("both expired", 34, 2, 1, 1'b1);
+        expiry_case("second key held 32 cycles", 33, 2, 1, 1'b0);
+        expiry_case("head held 41 cycles", 40, 34, 0, 1'b0);
 
         // forwarding at distances of one to five groups
         for (int d = 1; d <= 5; d++) begin

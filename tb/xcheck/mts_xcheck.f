@@ -14,3 +14,6 @@ rtl/common/mts_bank_ram.v
 -y rtl/top
 +libext+.v
 tb/xcheck/mts_xcheck_tb.sv
+tb/unit/mts_cdc_watch.sv
+tb/unit/mts_hub_watch.sv
+tb/unit/mts_slice_watch.sv
