@@ -28,10 +28,11 @@ BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(run.split("=", 1)[1
 BENCH_FILES = tb/cells/ICGx1_ASAP7_75t_L.v tb/mts_model.sv tb/mts_tb.sv
 BENCH_PERIOD = +period_ns=0.7407
 
-# $(call bench_runs,FILE LIST,LOG FOLDER) runs every bench run and requires BENCH PASS as the last line
+# $(call bench_runs,FILE LIST,LOG FOLDER[,RUNS]) runs every bench run, or the runs given, and
+# requires BENCH PASS as the last line
 define bench_runs
 	@mkdir -p $(2)
-	@for run in $(BENCH_RUNS); do \
+	@for run in $(if $(3),$(3),$(BENCH_RUNS)); do \
 		$(SIM) -f $(1) --top mts_tb --seed $(SIM_SEED) +test=$$run $(BENCH_PERIOD) > $(2)/$$run.log 2>&1; \
 		status=$$?; last=$$(grep -E '^(BENCH|LOCKSTEP)' $(2)/$$run.log | tail -1); \
 		echo "$$run: $$last"; \
@@ -50,17 +51,27 @@ bench-sim:
 LOCKSTEP_REF ?= 6092c61
 LOCKSTEP_DIR = build/lockstep
 
-# $(call lockstep_pair,CURRENT RTL,FOLDER)
+# the runs whose outputs the repaired merge rule and the status hold after a reset of clk change,
+# as the specification states, are compared with the release that made that change instead
+LOCKSTEP_CHANGED ?= core_reset order peak random sessions time
+LOCKSTEP_CHANGED_REF ?= 4ceb32d
+
+# $(call lockstep_pair,CURRENT RTL,FOLDER[,REFERENCE])
 define lockstep_pair
 	rm -rf $(2) && mkdir -p $(2)/ref
-	git archive $(LOCKSTEP_REF) rtl | tar -x -C $(2)/ref
+	git archive $(if $(3),$(3),$(LOCKSTEP_REF)) rtl | tar -x -C $(2)/ref
 	python3 scripts/lockstep.py --reference $(2)/ref/rtl --current $(1) --out $(2)/pair
 	echo $(BENCH_FILES) | tr ' ' '\n' >> $(2)/pair/files.f
 endef
 
 lockstep:
+	@for run in $(LOCKSTEP_CHANGED); do \
+		echo " $(BENCH_RUNS) " | grep -q " $$run " || { echo "lockstep: $$run is no bench run"; exit 1; }; \
+	done
 	$(call lockstep_pair,rtl,$(LOCKSTEP_DIR))
-	$(call bench_runs,$(LOCKSTEP_DIR)/pair/files.f,$(LOCKSTEP_DIR)/runs)
+	$(call bench_runs,$(LOCKSTEP_DIR)/pair/files.f,$(LOCKSTEP_DIR)/runs,$(filter-out $(LOCKSTEP_CHANGED),$(BENCH_RUNS)))
+	$(call lockstep_pair,rtl,$(LOCKSTEP_DIR)/changed,$(LOCKSTEP_CHANGED_REF))
+	$(call bench_runs,$(LOCKSTEP_DIR)/changed/pair/files.f,$(LOCKSTEP_DIR)/changed/runs,$(LOCKSTEP_CHANGED))
 
 # a copy whose block identifier differs by one bit must show a mismatch
 LOCKSTEP_BROKEN = build/lockstep_selftest
