@@ -1,7 +1,7 @@
 include = "signoff/mts_hub.limits.toml"
 design = "designs/mts_hub.json"
-# the timing audit at SS in the func mode takes about an hour on the hub alone
-patience = 6
+# the timing audits of the hub take about an hour, and longer beside other runs
+patience = 10
 
 [files]
 synth = "build/mts_hub/synth/mts_hub.v"

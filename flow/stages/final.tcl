@@ -33,6 +33,27 @@ if {[llength $block_views] > 0} {
     balance_blocks [block_latencies $block_views] BUFx4_ASAP7_75t_L 1
 }
 
+# An input port that a repair of an earlier stage left driving several cells, or a cell that is
+# no buffer or inverter, gets a buffer of its own again, because the sign-off wants one between
+# every port and its logic. The repairs below then size it and its net is routed again.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+        continue
+    }
+    set master [[[[lindex $loads 0] getInst] getMaster] getName]
+    if {[llength $loads] == 1 && ([string match BUF* $master] || [string match INV* $master])} {
+        continue
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
+        -buffer_name port_input -net_name port_input
+    puts "port buffer inserted at [$bterm getName]"
+}
+
 # the exact extraction after routing reads setup a few ps worse than the route's parasitics
 if {![info exists final_setup_margin]} {
     set final_setup_margin 0
