@@ -28,19 +28,19 @@ clock-spread: $(addprefix clock-spread-,$(CLOCK_SPREAD_CORNERS))
 	cat $(REPORTS_DIR)/clock_spread.txt
 	test $$(grep -c '^PASS clock spread ' $(REPORTS_DIR)/clock_spread.txt) -eq $(words $(CLOCK_SPREAD_CORNERS))
 
-# Failure test: u_slice2 is clocked 20 ps later at SS, and the check must name it and no other.
-# The partitions sit up to 23.2 ps off the top's mean at SS on the present runs, so the
-# tolerance is widened here until every partition passes before the injection.
+# Failure test: u_slice2 is clocked 60 ps later at SS, and the check must name it and no other.
+# The tolerance is widened to 30 ps, so that every partition passes before the injection on
+# layouts whose partitions sit up to about 25 ps off, and the injection is twice that.
 CLOCK_SPREAD_SELFTEST_DIR = $(CLOCK_SPREAD_DIR)/selftest
 CLOCK_SPREAD_SELFTEST_TOLERANCE ?= 30
 
 clock-spread-selftest: $(FLAT_DIR)/stitched_SS.spef
 	rm -rf $(CLOCK_SPREAD_SELFTEST_DIR) && mkdir -p $(CLOCK_SPREAD_SELFTEST_DIR)
-	! { $(call clock_spread_session,SS,$(CLOCK_SPREAD_SELFTEST_DIR),$(CLOCK_SPREAD_SELFTEST_TOLERANCE),,SPREAD_INJECT=u_slice2=20); }
+	! { $(call clock_spread_session,SS,$(CLOCK_SPREAD_SELFTEST_DIR),$(CLOCK_SPREAD_SELFTEST_TOLERANCE),,SPREAD_INJECT=u_slice2=60); }
 	awk -v tolerance=$(CLOCK_SPREAD_SELFTEST_TOLERANCE) '/before the injection/ { before = 1 } \
 		before && $$1 == "u_slice2" && $$2 == "clk" { found = 1; within = ($$9 <= tolerance && $$9 >= -tolerance); exit } \
 		END { exit !(found && within) }' $(CLOCK_SPREAD_SELFTEST_DIR)/SS.txt
-	grep -q '^injected: mean of u_slice2 on clk moved by +20.00 ps$$' $(CLOCK_SPREAD_SELFTEST_DIR)/SS.txt
+	grep -q '^injected: mean of u_slice2 on clk moved by +60.00 ps$$' $(CLOCK_SPREAD_SELFTEST_DIR)/SS.txt
 	tail -1 $(CLOCK_SPREAD_SELFTEST_DIR)/SS.txt | \
-		grep -q '^FAIL clock spread func SS, with 20 ps injected at u_slice2: outside [0-9.]* ps of the top.s own mean: u_slice2 +[0-9.]* ps$$'
-	@echo "clock-spread-selftest: the check failed on u_slice2 alone, clocked 20 ps late, as it must"
+		grep -q '^FAIL clock spread func SS, with 60 ps injected at u_slice2: outside [0-9.]* ps of the top.s own mean: u_slice2 +[0-9.]* ps$$'
+	@echo "clock-spread-selftest: the check failed on u_slice2 alone, clocked 60 ps late, as it must"
