@@ -151,3 +151,36 @@ Second review
      - A write to a configuration register is refused while the node's transfer is open, so the
        last accepted write takes effect.
      - bench ``test=ring``
+
+Faults found after release 1.0
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Pipe 0 stamps 100 ns older than pipes 1 to 3 and sends every cycle, and one bank conflict
+       leaves its FIFO one key deeper. Its second key, accepted after the other heads, held them
+       back in every cycle: 1.31 copies per cycle and up to 152 cycles to the header for as long
+       as pipe 0 kept sending.
+     - serious
+     - Each FIFO entry keeps the cycle in which it entered, and a second key holds back only the
+       heads that entered no earlier than it. An entry held 32 cycles counts as entered no later
+       than every head.
+     - bench ``test=peak`` (its last phase, 4.0 copies per cycle, 18 cycles worst); slice unit
+       bench (entry order and expiry); protocol model of the assign pipeline
+   * - M2
+     - A reset of ``clk`` during a status transfer reloaded the shadow in every cycle while the
+       ring side could still capture the request it had sampled, so a status read could return a
+       mix of the old count and zero.
+     - minor
+     - The source holds the shadow and starts no transfer until 64 ``clk`` cycles after its
+       reset.
+     - unit bench ``mts_cdc_unit`` (resets of ``clk`` at every phase of a transfer); source
+       monitors in the hub and slice unit benches and the four-state run

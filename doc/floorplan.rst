@@ -19,12 +19,12 @@ route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the power grid.
      - 94.77 x 94.77
      - 92.61 x 92.61
      - 8 ``fakeregfile_128x64``
-     - 61.91% (target 62%)
+     - 61.91% at RTL freeze, 65.58% now (target 62%)
    * - ``mts_hub``
      - 413.64 x 71.28
      - 411.48 x 69.12
      - 8 ``fakeregfile_64x64``
-     - 64.0% at RTL freeze, 64.17% now (target 64%)
+     - 64.0% at RTL freeze, 64.09% now (target 64%)
    * - ``mts_top``
      - 416.232 x 209.52
      - 413.64 x 207.36
@@ -33,7 +33,10 @@ route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the power grid.
 
 The outlines were fixed at RTL freeze. The slice is mapped at high effort, the best of four
 draws, because at the default effort it starts at 63.06% once the clock gates for the idle power
-are in, outside the 1 point that the floorplan figures allow (runs/L4-09-slice-start.rst).
+are in, outside the 1 point that the floorplan figures allow (runs/L4-09-slice-start.rst). The
+merge repair of commit 4ceb32d keeps each FIFO entry's entry cycle, 461 flops in all, and takes
+the slice to 65.58% at the start and 70.9% after routing in the same outline
+(runs/L7-01-merge-status-repair.rst).
 
 Utilization is the area of the cells, taps and macros over the core, counted after every flop
 has become a scan flop (``SDFHx1`` is 0.3645 um2 against 0.2916 um2 for ``DFFHQNx1``). The
@@ -304,7 +307,7 @@ tree builder balances a partition by the earliest sink of its view, while the po
 both levels count from the mean arrival at the registers. Each partition's clock pin therefore
 gets a chain of ``BUFx4`` delay buffers beside it after the tree is built. The chain is sized so
 that the partition's mean late register latency behind its pin, written with its timing views
-(hub 367.4 ps, slice 245.0 ps at SS on the layouts of commit 5e6d866), added to the late arrival at the pin gives the mean late
+(hub 322.1 ps, slice 230.4 ps at SS on the layouts of commit e789124), added to the late arrival at the pin gives the mean late
 arrival at the top's own registers. The extracted top tree is about 30 ps quicker than its
 estimate, so the final stage sizes the chains again on the routed tree and the extracted
 parasitics, before its repair and detailed route. A chain is rounded towards the shorter one,

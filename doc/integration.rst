@@ -91,8 +91,8 @@ Block ports
 -----------
 
 Every port budget counts from the mean clock arrival at the level's own registers. At the top
-that is the mean late arrival of ``clk`` at the top's registers, 510.2 ps after the ``clk`` pin at
-SS in the final stage of the top's layout of commit 24fdf27. Every input is taken as driven by a
+that is the mean late arrival of ``clk`` at the top's registers, 460.5 ps after the ``clk`` pin at
+SS in the final stage of the top's layout of commit e789124. Every input is taken as driven by a
 ``BUFx2_ASAP7_75t_L`` and every output as loading 5 fF. Minimum delays are 0.
 
 .. list-table:: Ports of ``mts_top`` (pins as placed in the layout, the same since commit 6b19f75)
@@ -253,10 +253,10 @@ because the flat design launches from the top's registers earlier than a partiti
 assumes. Between two ring nodes the top's wire has 822 ps of the 8 ns ring cycle.
 
 The top meets these budgets as follows. Its sign-off timing, with each partition as its Liberty
-view, gives +4.6 ps of setup slack at SS and +1.9 ps of hold slack at FF (record S5, release
-1.0). Flat timing of the three levels, with their final netlists and the
-sign-off's parasitics stitched across the partitions' pins, gives setup at SS +4.5 ps and hold at FF +1.2 ps in the ``func`` mode
-and +420.9 ps of setup and +8.9 ps of hold in the ``shift`` mode (record S5).
+view, gives +13.1 ps of setup slack at SS and +3.6 ps of hold slack at FF (record S7, release
+1.0.1). Flat timing of the three levels, with their final netlists and the sign-off's parasitics
+stitched across the partitions' pins, gives setup at SS +13.4 ps and hold at FF +3.6 ps in the
+``func`` mode and +456.9 ps of setup and +6.9 ps of hold in the ``shift`` mode (record S7).
 
 Clock latencies and delay chains
 --------------------------------
@@ -273,20 +273,20 @@ mean late latency of its ``clk`` registers behind its clock pin:
      - FF
      - Views of
    * - ``mts_hub``
-     - 367.4
-     - 273.1
-     - 218.9
-     - final layout of commit 5e6d866
+     - 322.1
+     - 239.4
+     - 192.3
+     - final layout of commit e789124
    * - ``mts_slice``, base
-     - 234.6
-     - 176.2
-     - 143.0
-     - final layout of commit 24fdf27
+     - 230.4
+     - 171.3
+     - 137.9
+     - final layout of commit e789124
    * - ``mts_slice``, ECO
-     - 234.8
-     - 176.4
-     - 143.1
-     - ECO stage on that layout (run ECO-3)
+     - 230.3
+     - 171.2
+     - 137.9
+     - ECO stage on that layout (run ECO-4)
 
 The top's tree builder balances a partition by the earliest sink of its view, while the budgets
 count from the mean at the registers. The top therefore hangs each partition's ``clk`` pin on its
@@ -296,7 +296,7 @@ partition's latency equals the mean late arrival at the top's own registers. The
 sizes the chains again on the routed tree with extracted parasitics, and rounds each towards the
 shorter chain (the floorplan page, section Clock trees).
 
-.. list-table:: Delay chains of the top, final stage of commit 24fdf27, late arrivals at SS
+.. list-table:: Delay chains of the top, final stage of commit e789124, late arrivals at SS
    :header-rows: 1
 
    * - Partition
@@ -305,28 +305,28 @@ shorter chain (the floorplan page, section Clock trees).
      - Top's registers, mean (ps)
    * - ``u_hub``
      - none, the pin is on a leaf buffer of its own
-     - 493.8
-     - 510.2
+     - 459.9
+     - 460.5
    * - ``u_slice0``
      - none
-     - 484.8
-     - 510.2
+     - 448.9
+     - 460.5
    * - ``u_slice1``
-     - one buffer
-     - 520.9
-     - 510.2
+     - none
+     - 447.9
+     - 460.5
    * - ``u_slice2``
-     - one buffer
-     - 518.3
-     - 510.2
+     - none
+     - 448.7
+     - 460.5
    * - ``u_slice3``
      - none
-     - 485.7
-     - 510.2
+     - 451.3
+     - 460.5
 
-A chain buffer adds about 65 ps at the final stage, so the rounding leaves the slices between
-25 ps before and 11 ps after the top's mean. The top's sign-off and flat timing both pass with
-these offsets.
+The clock-tree stage left one delay buffer at the hub's pin. On the routed tree it made the hub
+30.5 ps late, so the final stage took it out, and every partition's registers now fall within
+13 ps before the top's mean without a chain.
 
 The chains are part of the top's netlist and layout. The partitions' ``ring_clk`` pins hang on
 leaf buffers of the top's ``ring_clk`` tree, without chains.
@@ -394,35 +394,35 @@ points down, and the chip's own drop to those points comes on top of it.
      - Run
    * - ``mts_top``
      - 2%
-     - 1.00
-     - 0.92
-     - record S5
+     - 1.01
+     - 0.89
+     - record S7
    * - ``mts_hub``
      - 1%
-     - 0.76
-     - 0.81
-     - record S5
+     - 0.74
+     - 0.78
+     - record S7
    * - ``mts_slice``
      - 1%
-     - 0.54
      - 0.48
-     - record S5
+     - 0.48
+     - record S7
    * - largest sum along a path (top and hub)
      - 3%
-     - 1.76
-     - 1.73
-     - ``make ir-sum`` on the runs of record S5
+     - 1.75
+     - 1.67
+     - ``make ir-sum`` on the runs of record S7
 
-The power at the sustained workload, at TT with extracted parasitics, is 220.2 mW for the whole
-block, 99.0 mW for the hub and 28.4 mW for each slice (record S5). The macros' clock power in these
+The power at the sustained workload, at TT with extracted parasitics, is 223.7 mW for the whole
+block, 98.5 mW for the hub and 29.3 mW for each slice (record S7). The macros' clock power in these
 figures is counted from their typical model, so they are estimates.
 
 The data sheet quotes idle power. Idle standard-cell power, with the clocks running and no
-copies, is 12.8% of the standard-cell power at the sustained workload, against a limit of 15%
-(``make idle-power`` on the layouts of record S5). The
+copies, is 12.9% of the standard-cell power at the sustained workload, against a limit of 15%
+(``make idle-power`` on the layouts of record S7). The
 figure leaves out the SRAM macros and, at the top, the partitions.
 
-.. list-table:: Idle and workload standard-cell power at TT (record S5)
+.. list-table:: Idle and workload standard-cell power at TT (record S7)
    :header-rows: 1
 
    * - Level
@@ -430,21 +430,21 @@ figure leaves out the SRAM macros and, at the top, the partitions.
      - Workload (mW)
      - Ratio
    * - ``mts_slice``, each
-     - 0.483
-     - 7.77 to 7.83
-     - 6.2%
+     - 0.621
+     - 8.55 to 8.66
+     - 7.2 to 7.3%
    * - ``mts_hub``
-     - 4.962
-     - 31.290
-     - 15.9%
+     - 4.919
+     - 30.760
+     - 16.0%
    * - ``mts_top``, own cells
-     - 2.097
-     - 7.908
-     - 26.5%
+     - 2.088
+     - 8.184
+     - 25.5%
    * - block
-     - 8.992
-     - 70.354
-     - 12.8%
+     - 9.492
+     - 73.402
+     - 12.9%
 
 Scan
 ----
@@ -467,7 +467,7 @@ the scan flops have only an inverted output.
      - ``mts_hub``
      - 0 to 38
      - ``clk``
-     - 916, 917 on chains 19 and 38
+     - 916, 917 on chains 4, 8, 12, 17, 21, 25, 30, 34 and 38
    * - 39
      - ``mts_hub``
      - 39
@@ -477,7 +477,7 @@ the scan flops have only an inverted output.
      - slice s
      - 0 to 5
      - ``clk``
-     - 785
+     - 861 on chain 0, 862 on chains 1 to 5
    * - 46 + 7s
      - slice s
      - 6
@@ -494,9 +494,9 @@ the scan flops have only an inverted output.
      - ``ring_clk``
      - 82
 
-The chains in the table are those stitched in the final layouts of commit 5e6d866 (hub) and
-24fdf27 (slice and top). The longest chain has 917 flops, and every one of the 74 chains shifts
-in simulation (``make chain-lengths`` and ``make scan-shift`` on those layouts, record S5).
+The chains in the table are those stitched in the final layouts of commit e789124. The longest
+chain has 917 flops, and every one of the 74 chains shifts in simulation (``make chain-lengths``
+and ``make scan-shift`` on those layouts, record S7).
 
 Timing results
 --------------
@@ -509,21 +509,21 @@ Timing results
      - ECO revision
      - Run
    * - Setup slack at SS, ``func``
-     - slice +23.3 ps, hub +20.0 ps, top +4.6 ps
-     - slice +12.1 ps, top +4.6 ps
-     - record S5, sign-off of each configuration with ``--release``
+     - slice +26.5 ps, hub +29.5 ps, top +13.1 ps
+     - slice +17.5 ps, top +13.1 ps
+     - record S7, sign-off of each configuration with ``--release``
    * - Hold slack at FF, ``func``
-     - slice +11.4 ps, hub +10.6 ps, top +1.9 ps
-     - slice +11.4 ps, top +1.9 ps
+     - slice +11.3 ps, hub +5.1 ps, top +3.6 ps
+     - slice +11.3 ps, top +3.6 ps
      - as above
    * - Flat timing, ``func``
-     - setup at SS +4.5 ps and hold at FF +1.2 ps
-     - setup at SS +4.5 ps, hold at FF +1.2 ps
-     - ``make flat-timing`` on the runs of record S5
+     - setup at SS +13.4 ps and hold at FF +3.6 ps
+     - setup at SS +13.4 ps, hold at FF +3.6 ps
+     - ``make flat-timing`` on the runs of record S7
    * - Assign loop in one cycle, setup slack at SS
-     - +34.4 ps
-     - +32.7 ps
-     - ``make loop-slack`` on the slice's run of record S5
+     - +38.0 ps
+     - +38.0 ps
+     - ``make loop-slack`` on the slice's run of record S7
 
 The assign loop is closed in one cycle without an exception, and its figure is the slack of the
 loop's worst path in the slice's sign-off timing.
@@ -536,9 +536,8 @@ Sign-off status
 ---------------
 
 Every configuration gives SIGNOFF PASS in the sign-off command's whole run with the release bars
-(record S5, release 1.0), on layouts built from the committed files into an empty build folder.
-They give the sign-off figures of the hub's layout of commit 5e6d866 and of the others' layouts
-of commit 24fdf27. The hand-off manifest names the run of every file.
+(record S7, release 1.0.1), on the layouts of commit e789124 built from the committed files into
+an empty build folder. The hand-off manifest names the run of every file.
 
 ECO revision
 ------------
@@ -546,15 +545,15 @@ ECO revision
 The ECO revision adds drop numbering, with which a drop marker also takes a sequence number (the
 interface page, section Drop numbering). It is enabled by bit 0 of each slice's ``CTRL``
 (``DROP_NUMBERING``), which resets to 0. With the bit clear the ECO revision numbers exactly as
-the base, and its RTL matches the first RTL release cycle for cycle over every bench run (README,
-section Functional ECO).
+the base, and its RTL matches the base RTL's lockstep references cycle for cycle over every bench
+run (README, section Functional ECO).
 
 Only the slice changes. Floorplan, macros, partition pins, the hub, the top and all clock trees
 are frozen, so the block's outline, pins, LEF abstract, top netlist and delay chains are those of
 the base. The hub is identical in both revisions, and its base sign-off stands for both. The ECO
 slice keeps the cell name ``mts_slice`` and its pins, and its Liberty views differ slightly from
-the base's. Its latency behind the clock pin is 0.1 to 0.2 ps later at every corner, so the top's
-delay chains stay as they are.
+the base's. Its latency behind the clock pin is within 0.1 ps of the base's at every corner, so the
+top's delay chains stay as they are.
 
 .. list-table:: What differs for integration
    :header-rows: 1
@@ -572,25 +571,25 @@ delay chains stay as they are.
      - also at least 100 MHz
      - interface page
    * - Flops on slice chain 0 (top ports 40, 47, 54, 61)
-     - 785
-     - 786, with the new flop ``u_control.drop_numbering``
-     - ECO-3, on the base of commit 24fdf27
+     - 861
+     - 862, with the new flop ``u_control.drop_numbering``
+     - ECO-4, on the base of commit e789124
    * - Slice cells added, removed, moved, resized
      -
-     - 146, 24, 24, 36
-     - ECO-3
+     - 67, 16, 5, 10
+     - ECO-4
    * - Slice setup at SS, hold at FF
-     - +23.3 ps, +11.4 ps
-     - +12.1 ps, +11.4 ps
-     - record S5
+     - +26.5 ps, +11.3 ps
+     - +17.5 ps, +11.3 ps
+     - record S7
    * - Assign loop setup slack at SS
-     - +34.4 ps
-     - +32.7 ps
-     - record S5
+     - +38.0 ps
+     - +38.0 ps
+     - record S7
    * - Idle standard-cell power
-     - 12.8%
-     - 12.8% with the new bit clear, 12.8% with it set
-     - ``make eco-own-checks``, record S5
+     - 12.9%
+     - 12.9% with the new bit clear, 12.9% with it set
+     - ``make eco-own-checks``, record S7
 
 The lower bound on ``ring_clk`` exists because the slice's ``init_done`` does not wait for its own
 configuration reload, and the reload must reach the core before the first group is numbered (the

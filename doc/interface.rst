@@ -60,12 +60,12 @@ Reset of ``ring_clk`` alone:
   words during the reset. A word entered at ``ring_in`` in the first three ``ring_clk`` cycles
   after ``ring_rst_n`` rises can be lost while the nodes' synchronized resets still act. A lost
   write has no effect.
-- The configuration registers return to their defaults. The core takes the defaults over within
-  about 60 ns (four ``ring_clk`` cycles and a few ``clk`` cycles) while traffic goes on. Copies that
-  pass I2 after that use the default arrival correction.
+- The configuration registers return to their defaults. The core takes the defaults over at most
+  three ``ring_clk`` cycles and three ``clk`` cycles after ``ring_rst_n`` rises (about 26 ns) while
+  traffic goes on. Copies that pass I2 after that use the default arrival correction.
 - Ring-domain copies of the status counters are cleared and refreshed again within about 60 ns.
 - Accesses to core registers are refused until the node sees the core active and the reload of
-  the defaults has ended, about 60 ns after the reset ends.
+  the defaults has ended, about ten ``ring_clk`` cycles (80 ns) after ``ring_rst_n`` rises.
 - The core-domain data path is not affected.
 
 Mode ports

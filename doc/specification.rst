@@ -347,8 +347,12 @@ RTL freeze
 The RTL is frozen from the revision that first took every level through the whole sign-off.
 Later changes need a reason from a report, a review or a failing test, and must keep every
 output equal, in every cycle of every bench run, to the first RTL release (``make lockstep``),
-unless the reason is a change of behaviour that the specification then states. The outlines
-fixed with it are:
+unless the reason is a change of behaviour that the specification then states. The merge order
+of the slice (the interface page, section Numbering order) and the status transfer's hold after a
+reset of ``clk`` (section Register ring) are such a change: ``make lockstep`` compares the six
+bench runs whose outputs they alter (``core_reset``, ``order``, ``peak``, ``random``,
+``sessions``, ``time``) with the RTL of commit 4ceb32d, and the other six with the first release.
+The outlines fixed with it are:
 
 .. list-table::
    :header-rows: 1

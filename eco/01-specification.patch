@@ -251,8 +251,8 @@
 +A read of ``CTRL`` returns the ring-domain register, so bit 0 reads back the last accepted write
 +as soon as the node has taken it, before the core uses it. A refused write changes nothing.
 +
-+A reset of ``ring_clk`` alone clears bit 0, and the core takes the cleared bit within about 60 ns
-+while traffic goes on, as for the other configuration. A reset of ``clk`` alone clears the core's
++A reset of ``ring_clk`` alone clears bit 0, and the core takes the cleared bit within the same
++bound as the other configuration, while traffic goes on. A reset of ``clk`` alone clears the core's
 +copy, and the core takes the register's value again with the reload that follows the reset.
 +Every key accepted after the reset follows the register. This holds because the reload ends
 +before the banks are initialized, which needs ``ring_clk`` at 100 MHz or faster (see the

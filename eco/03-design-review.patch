@@ -1,10 +1,9 @@
 --- a/doc/design_review.rst
 +++ b/doc/design_review.rst
-@@ -151,3 +151,82 @@
-      - A write to a configuration register is refused while the node's transfer is open, so the
+@@ -152,6 +152,85 @@
         last accepted write takes effect.
       - bench ``test=ring``
-+
+ 
 +Drop-numbering review
 +---------------------
 +
@@ -83,3 +82,7 @@
 +the scan chain of ``event_select`` has room for one more flop under 950, or a capture edge that
 +meets a reset of ``ring_clk`` at a quarter of the ``clk`` frequency, which the base handshake
 +decides and the ECO does not change.
++
+ Faults found after release 1.0
+ ------------------------------
+ 

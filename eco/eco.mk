@@ -75,8 +75,8 @@ eco-unchanged-selftest: $(BUILD_DIR)/mts_slice/6_final.gds $(BUILD_DIR)/mts_slic
 	grep -q '^FAIL mts_slice: the placed cells differ' $(ECO_LEVEL)/unchanged_selftest.txt
 	@echo "eco-unchanged-selftest: the comparison found the ECO slice's change, as it must"
 
-# the ECO tree's bench: every base run in lockstep with the first RTL release (the new bit stays
-# clear in them), then the ECO runs
+# the ECO tree's bench: every base run in lockstep with the reference that make lockstep gives it
+# (the new bit stays clear in them), then the ECO runs
 .PHONY: eco-bench
 eco-bench: eco-tree
 	cd $(ECO_TREE) && GIT_DIR=$(CURDIR)/.git CI_LOG_DIR=$(abspath $(BUILD_DIR))/eco/bench \

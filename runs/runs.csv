@@ -97,3 +97,12 @@ L6-01,2026-12-24,all,signoff,,,,,,,clock spread of release 1.0 (S6 runs): partit
 L6-01,2026-12-24,mts_top,final,5.6,0.0,2.5,,,,trial not landed: finer delay chains put the partitions within 1.2 ps of the top's mean at SS; top hold buffers 817 -> 1554; flat func SS setup -21.1 ps (p2_hdr_ready behind a top hold buffer)
 L6-01,2026-12-24,mts_top,final,10.0,0.0,3.8,,,,trial not landed: g_res gates 40 ps after the mean; top hold buffers 2811; flat func SS setup -21.1 ps (scan_in[64] into slice 3 in func mode)
 L6-01,2026-12-24,mts_hub,final,22.6,0.0,10.6,,,,trial not landed: trial 3 with res_data minimum input delay 0 in place of -20: hold buffers 8489 -> 6431 (res_data 4851 -> 2786)
+L7-01,2026-12-25,mts_slice,final,26.2,0.0,11.2,,0,8981,merge and status repair (4ceb32d) laid out again from the floorplan: 21686 cells (5297 flops); start 65.58% (target 62%) final 70.91%
+L7-01,2026-12-25,mts_hub,final,24.3,0.0,10.7,,0,29484,laid out again; final stage re-buffers input ports credit[8] and res_valid[13] (e789124); start 64.09% final 70.83%
+L7-01,2026-12-25,mts_top,final,4.7,0.0,3.5,,0,87209,laid out again on the new partition views; no delay chain at any partition pin; final 78.94%
+ECO-4,2026-12-25,mts_slice_eco,final,4.5,0.0,11.2,,0,8981,ECO stage on the base of e789124: 12 registers changed; 67 added 16 removed 5 moved 10 resized (72 of 250); chain 0 861 -> 862 (sign-off +17.5)
+S7,2026-12-25,mts_slice,signoff,26.5,0.0,11.3,,0,8981,release 1.0.1: SIGNOFF PASS with --release on a clean build; drop 0.48%/0.48%; 29.3 mW; loop slack +38.0; mutants 27/30 and 17/20
+S7,2026-12-25,mts_hub,signoff,29.5,0.0,5.1,,0,29484,release 1.0.1: SIGNOFF PASS with --release; first release run killed for memory; drop 0.74%/0.78%; 98.5 mW; mutants 27/30 and 20/20
+S7,2026-12-25,mts_top,signoff,13.1,0.0,3.6,,0,87209,release 1.0.1: SIGNOFF PASS with --release; drop 1.01%/0.89%; block 223.7 mW; ir-sum largest 1.75%; flat func SS +13.4 FF hold +3.6; clock spread FF up to 7.9 ps (pending)
+S7,2026-12-25,mts_slice_eco,signoff,17.5,0.0,11.3,,0,8981,release 1.0.1: SIGNOFF PASS with --release; 72 cells added or moved; mutants 28/30 and 17/20
+S7,2026-12-25,mts_top_eco,signoff,13.1,0.0,3.6,,0,87209,release 1.0.1: SIGNOFF PASS with --release; block 223.7 mW; mutants 28/30 and 17/20

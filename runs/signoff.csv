@@ -1,4 +1,6 @@
 name,figure,value
+mts_hub,bench_conflict_copies_per_cycle,4
+mts_hub,bench_conflict_latency_cycles,18
 mts_hub,bench_copies_per_cycle,4
 mts_hub,bench_cycles,3818
 mts_hub,bench_idle_cycles,2000
@@ -9,19 +11,21 @@ mts_hub,bench_peak_latency_cycles,17
 mts_hub,bench_single_slice_copies_per_cycle,1
 mts_hub,bench_workload_end_ns,2304
 mts_hub,bench_workload_start_ns,452
-mts_hub,cell_area_um2,18495.1
+mts_hub,cell_area_um2,18180.3
 mts_hub,core_area_um2,28441.5
 mts_hub,die_area_um2,29484.3
 mts_hub,excepted_endpoints,1564
 mts_hub,exceptions,12
-mts_hub,hold_slack_ns,0.010589
+mts_hub,hold_slack_ns,0.005138
 mts_hub,max_delays_ns,0.7407
 mts_hub,period_ns,0.7407
-mts_hub,power_mw,98.9978
-mts_hub,setup_slack_ns,0.020026
-mts_hub,synth_cells,73576
-mts_hub,timed_endpoints,150144
-mts_hub,wire_length_um,812215
+mts_hub,power_mw,98.4916
+mts_hub,setup_slack_ns,0.029523
+mts_hub,synth_cells,72999
+mts_hub,timed_endpoints,150172
+mts_hub,wire_length_um,808638
+mts_slice,bench_conflict_copies_per_cycle,4
+mts_slice,bench_conflict_latency_cycles,18
 mts_slice,bench_copies_per_cycle,4
 mts_slice,bench_cycles,3818
 mts_slice,bench_idle_cycles,2000
@@ -32,19 +36,21 @@ mts_slice,bench_peak_latency_cycles,17
 mts_slice,bench_single_slice_copies_per_cycle,1
 mts_slice,bench_workload_end_ns,2304
 mts_slice,bench_workload_start_ns,452
-mts_slice,cell_area_um2,3423.11
+mts_slice,cell_area_um2,3788.5
 mts_slice,core_area_um2,8576.61
 mts_slice,die_area_um2,8981.35
-mts_slice,excepted_endpoints,11924
+mts_slice,excepted_endpoints,13740
 mts_slice,exceptions,14
-mts_slice,hold_slack_ns,0.011436
+mts_slice,hold_slack_ns,0.011281
 mts_slice,max_delays_ns,0.7407
 mts_slice,period_ns,0.7407
-mts_slice,power_mw,28.3637
-mts_slice,setup_slack_ns,0.023295
-mts_slice,synth_cells,19650
-mts_slice,timed_endpoints,21324
-mts_slice,wire_length_um,204959
+mts_slice,power_mw,29.2882
+mts_slice,setup_slack_ns,0.026505
+mts_slice,synth_cells,21678
+mts_slice,timed_endpoints,23168
+mts_slice,wire_length_um,219323
+mts_slice_eco,bench_conflict_copies_per_cycle,4
+mts_slice_eco,bench_conflict_latency_cycles,18
 mts_slice_eco,bench_copies_per_cycle,4
 mts_slice_eco,bench_cycles,3818
 mts_slice_eco,bench_eco_one_session_conflict_cycles,88
@@ -57,20 +63,22 @@ mts_slice_eco,bench_peak_latency_cycles,17
 mts_slice_eco,bench_single_slice_copies_per_cycle,1
 mts_slice_eco,bench_workload_end_ns,2304
 mts_slice_eco,bench_workload_start_ns,452
-mts_slice_eco,cell_area_um2,3436.68
-mts_slice_eco,cells_added_or_moved,170
+mts_slice_eco,cell_area_um2,3793.54
+mts_slice_eco,cells_added_or_moved,72
 mts_slice_eco,core_area_um2,8576.61
 mts_slice_eco,die_area_um2,8981.35
-mts_slice_eco,excepted_endpoints,11928
+mts_slice_eco,excepted_endpoints,13744
 mts_slice_eco,exceptions,14
-mts_slice_eco,hold_slack_ns,0.011436
+mts_slice_eco,hold_slack_ns,0.011281
 mts_slice_eco,max_delays_ns,0.7407
 mts_slice_eco,period_ns,0.7407
-mts_slice_eco,power_mw,28.3898
-mts_slice_eco,setup_slack_ns,0.012106
-mts_slice_eco,synth_cells,19720
-mts_slice_eco,timed_endpoints,21328
-mts_slice_eco,wire_length_um,206661
+mts_slice_eco,power_mw,29.2972
+mts_slice_eco,setup_slack_ns,0.017514
+mts_slice_eco,synth_cells,21887
+mts_slice_eco,timed_endpoints,23172
+mts_slice_eco,wire_length_um,220145
+mts_top,bench_conflict_copies_per_cycle,4
+mts_top,bench_conflict_latency_cycles,18
 mts_top,bench_copies_per_cycle,4
 mts_top,bench_cycles,3818
 mts_top,bench_idle_cycles,2000
@@ -81,19 +89,21 @@ mts_top,bench_peak_latency_cycles,17
 mts_top,bench_single_slice_copies_per_cycle,1
 mts_top,bench_workload_end_ns,2304
 mts_top,bench_workload_start_ns,452
-mts_top,cell_area_um2,2122.89
+mts_top,cell_area_um2,2194.65
 mts_top,core_area_um2,85772.4
 mts_top,die_area_um2,87208.9
 mts_top,excepted_endpoints,48
 mts_top,exceptions,9
-mts_top,hold_slack_ns,0.001853
+mts_top,hold_slack_ns,0.003612
 mts_top,max_delays_ns,0.7407
 mts_top,period_ns,0.7407
-mts_top,power_mw,220.247
-mts_top,setup_slack_ns,0.004616
-mts_top,synth_cells,8118
+mts_top,power_mw,223.703
+mts_top,setup_slack_ns,0.013133
+mts_top,synth_cells,8160
 mts_top,timed_endpoints,22409
-mts_top,wire_length_um,322447
+mts_top,wire_length_um,320815
+mts_top_eco,bench_conflict_copies_per_cycle,4
+mts_top_eco,bench_conflict_latency_cycles,18
 mts_top_eco,bench_copies_per_cycle,4
 mts_top_eco,bench_cycles,3818
 mts_top_eco,bench_eco_one_session_conflict_cycles,88
@@ -106,16 +116,16 @@ mts_top_eco,bench_peak_latency_cycles,17
 mts_top_eco,bench_single_slice_copies_per_cycle,1
 mts_top_eco,bench_workload_end_ns,2304
 mts_top_eco,bench_workload_start_ns,452
-mts_top_eco,cell_area_um2,2122.89
+mts_top_eco,cell_area_um2,2194.65
 mts_top_eco,core_area_um2,85772.4
 mts_top_eco,die_area_um2,87208.9
 mts_top_eco,excepted_endpoints,48
 mts_top_eco,exceptions,9
-mts_top_eco,hold_slack_ns,0.001853
+mts_top_eco,hold_slack_ns,0.003612
 mts_top_eco,max_delays_ns,0.7407
 mts_top_eco,period_ns,0.7407
-mts_top_eco,power_mw,220.351
-mts_top_eco,setup_slack_ns,0.004616
-mts_top_eco,synth_cells,8118
+mts_top_eco,power_mw,223.739
+mts_top_eco,setup_slack_ns,0.013133
+mts_top_eco,synth_cells,8160
 mts_top_eco,timed_endpoints,22409
-mts_top_eco,wire_length_um,322447
+mts_top_eco,wire_length_um,320815

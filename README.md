@@ -10,51 +10,54 @@ bit of each slice's `CTRL` register makes drop markers take sequence numbers.
 
 ![mts_top after routing](runs/mts_top_final.png)
 
-**Status: release 1.0.** Every level of both revisions gives SIGNOFF PASS in a whole run of the
-sign-off command with `--release` (record S5, runs/S5-release.rst), and every own check passes on
-the same layouts. The layouts were built from the committed files into an empty build folder, and
-every figure below comes from the runs of record S5 on the files of this release. The hub's
-layout and the slice's are those of records S3 and S4 with the same figures. `make -j2 signoff
-SIGNOFF_FLAGS=--release`, run as one command on a clean checkout of commit b2234cd (the release's
-layout inputs), exited 0 with every run PASS, every own check passing and every figure as in
-record S5 (record S6, runs/S6-make-signoff.rst). The clock-spread check, added since, fails on
-these layouts and is listed in `signoff/pending`. What stays open is listed at the end.
+**Status: release 1.0.1.** Release 1.0 with the merge and status repair of commit 4ceb32d
+(runs/L7-01-merge-status-repair.rst). Every level of both revisions was laid out again from the
+committed files of commit e789124 into an empty build folder, and each of the five configurations
+gives SIGNOFF PASS in a whole run of the sign-off command with `--release` (record S7,
+runs/S7-release.rst). Every figure below comes from the runs of record S7, unless its row names
+another run. The own checks of `make signoff` pass on the same runs, but for the slice's starting
+utilization and the clock spread, which are listed in `signoff/pending`, and the clock spread's
+failure test, which failed on these layouts and passes since commit 7ae5ba1. What stays open is
+listed at the end.
 
 ## Releases
 
 | Release | Commit | Sign-off records | Rebuild |
 |---|---|---|---|
 | 1.0 | e0fbce5 | S5 (runs/S5-release.rst), S6 (runs/S6-make-signoff.rst) | `git checkout b2234cd && make -j2 signoff SIGNOFF_FLAGS=--release` |
+| 1.0.1 | the commit that adds record S7 | S7 (runs/S7-release.rst) | `make -j2 signoff SIGNOFF_FLAGS=--release` on that commit |
 
 Commit b2234cd holds the layout inputs of release 1.0 unchanged and the Makefile with which
 `make signoff` runs as one command. At e0fbce5 itself, make the layouts and the runs first and the
 own checks after them (`make -j2 signoff-levels SIGNOFF_FLAGS=--release && make own-checks`),
-since its own checks do not wait for the runs.
+since its own checks do not wait for the runs. Release 1.0.1 has the layout inputs of commit
+e789124; the commits after it up to the release change documents and records only.
 
 ## Targets and results
 
-Runs of record S5: the sign-off command's whole runs with `--release` on each configuration, and
+Runs of record S7: the sign-off command's whole runs with `--release` on each configuration, and
 the own checks of `make signoff` on the same layouts (in the ECO tree for the ECO revision).
 
 | Target | Limit | Base | ECO revision | Run |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 22 ps | setup slack >= 0 | slice +23.3, hub +20.0, top +4.6 ps | slice +12.1, top +4.6 ps | sign-off `slack` |
-| Hold at FF, 8 ps | hold slack >= 0 | slice +11.4, hub +10.6, top +1.9 ps | slice +11.4, top +1.9 ps | sign-off `slack` |
-| Flat timing across the hierarchy | >= 0 in both modes at SS and FF | func SS setup +4.5, hold +23.1; func FF hold +1.2 ps (into the top's K registers); shift SS setup +420.9, shift FF hold +8.9 ps | func SS setup +4.5, hold +23.1; func FF hold +1.2 ps; shift SS setup +420.9, shift FF hold +8.9 ps | `make flat-timing` on the runs |
-| Assign loop in one cycle, no exception | setup slack >= 0 | +34.4 ps | +32.7 ps | `make loop-slack` on the slice's run |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 22 ps | setup slack >= 0 | slice +26.5, hub +29.5, top +13.1 ps | slice +17.5, top +13.1 ps | sign-off `slack` |
+| Hold at FF, 8 ps | hold slack >= 0 | slice +11.3, hub +5.1, top +3.6 ps | slice +11.3, top +3.6 ps | sign-off `slack` |
+| Flat timing across the hierarchy | >= 0 in both modes at SS and FF | func SS setup +13.4, hold +27.5; func FF hold +3.6 ps; shift SS setup +456.9, shift FF hold +6.9 ps | as the base: func SS setup +13.4, hold +27.5; func FF hold +3.6 ps; shift SS setup +456.9, shift FF hold +6.9 ps | `make flat-timing` on the runs |
+| Assign loop in one cycle, no exception | setup slack >= 0 | +38.0 ps | +38.0 ps | `make loop-slack` on the slice's run |
 | Throughput, random sessions | >= 3.9 copies per cycle | 4.0 | 4.0 | sign-off `bench`, `test=workload` |
 | Throughput, no bank conflict | >= 3.99 copies per cycle | 4.0 | 4.0 | sign-off `bench`, `test=peak` |
 | Latency, descriptor to header | <= 24 cycles | 17 | 17 | sign-off `bench`, `test=peak` |
-| SLVT share per level | <= 32% | slice 3.2%, hub 2.5%, top 3.6% | slice 3.8%, hub and top as the base | `make slvt-share` |
-| Idle standard-cell power, TT | <= 15% of workload | 12.8% | 12.8% with the new bit clear, 12.8% with it set | `make idle-power` on the final netlists |
-| Scan chains | <= 1,000 flops (950 planned), one domain each | longest 917; all 74 chains shift | slice chain 0 has 786; all 74 chains shift | `make chain-lengths`, `make scan-shift` |
-| Starting utilization | slice 62%, hub 64% | slice 61.91%, hub 64.17% | the base's placement | `make floorplan-figures` |
+| Throughput and latency after one bank conflict | as the two rows above | 4.0 copies per cycle, 18 cycles | 4.0, 18 cycles | sign-off `bench`, `test=peak`, its last phase |
+| SLVT share per level | <= 32% | slice 3.3%, hub 2.3%, top 3.7% | slice 3.4%, hub and top as the base | `make slvt-share` |
+| Idle standard-cell power, TT | <= 15% of workload | 12.9% | 12.9% with the new bit clear, 12.9% with it set | `make idle-power` on the final netlists |
+| Scan chains | <= 1,000 flops (950 planned), one domain each | longest 917; all 74 chains shift | slice chain 0 has 862; all 74 chains shift | `make chain-lengths`, `make scan-shift` |
+| Starting utilization | slice 62%, hub 64% (one point either side) | slice 65.58% (missed, listed in `signoff/pending`), hub 64.09% | the base's placement | `make floorplan-figures` |
 | Plain channels between slices | <= 12 um | 10.78 to 10.83 um | the base's | `make floorplan-figures` |
 | Die | about 2:1 | 416.232 x 209.52 um (1.99:1) | the base's | sign-off `goals` |
-| Static IR drop per rail | <= 3% summed over the levels (2% top, 1% a partition) | top 1.00% / 0.92%, hub 0.76% / 0.81%, slice 0.54% / 0.48% (VDD / VSS); largest sum 1.76% (VDD, top and hub) | top 1.00% / 0.92%, slice 0.54% / 0.48%; largest sum 1.76% (VDD, top and hub) | sign-off `ir`; `make ir-sum` |
-| Power at the workload, TT | estimate | block 220.2 mW, hub 99.0 mW, slice 28.4 mW | block 220.4 mW, slice 28.4 mW | sign-off `power` |
-| Mutants caught | 85% of all, 70% of control | slice 30 of 30 and 17 of 20, hub 26 of 30 and 20 of 20, top 29 of 30 and 17 of 20 | slice 30 of 30 and 17 of 20, top 29 of 30 and 17 of 20 | sign-off `mutants` |
-| Coverage | 90% of lines and branches | slice 99.1% and 97.8%, hub 99.4% and 99.3%, top 99.7% and 99.1% | slice 99.2% and 97.9%, top 99.7% and 99.1% | sign-off `coverage` |
+| Static IR drop per rail | <= 3% summed over the levels (2% top, 1% a partition) | top 1.01% / 0.89%, hub 0.74% / 0.78%, slice 0.48% / 0.48% (VDD / VSS); largest sum 1.75% (VDD, top and hub) | top 1.01% / 0.89%, slice 0.48% / 0.52%; largest sum 1.75% (VDD, top and hub) | sign-off `ir`; `make ir-sum` |
+| Power at the workload, TT | estimate | block 223.7 mW, hub 98.5 mW, slice 29.3 mW | block 223.7 mW, slice 29.3 mW | sign-off `power` |
+| Mutants caught | 85% of all, 70% of control | slice 27 of 30 and 17 of 20, hub 27 of 30 and 20 of 20, top 28 of 30 and 17 of 20 | slice 28 of 30 and 17 of 20, top 28 of 30 and 17 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | slice 99.2% and 98.0%, hub 99.4% and 99.3%, top 99.7% and 99.1% | slice 99.2% and 98.1%, top 99.7% and 99.1% | sign-off `coverage` |
 | Equivalence, final netlist to RTL | proved | every level, the hub's in two steps | ECO slice in two steps (runs/L5-01-eco-equivalence.rst) | `make equiv-final-LEVEL`, `make eco-equiv-slice` |
 | DRC, LVS | no class of error beyond a stock block's | clean at every level | clean on both | sign-off `drc`, `lvs` |
 
@@ -62,14 +65,16 @@ the own checks of `make signoff` on the same layouts (in the ECO tree for the EC
 
 | Level | Planned cells | Synthesized cells | Flops | Corrected plan |
 |---|---|---|---|---|
-| `mts_hub` | 55,000 | 73,584 | 36,172 | 73,000 |
-| `mts_slice`, `LANES` = 4 | 62,000 | 19,658 | 4,836 | 20,000 |
+| `mts_hub` | 55,000 | 73,007 | 36,179 | 73,000 |
+| `mts_slice`, `LANES` = 4 | 62,000 | 21,686 | 5,297 | 22,000 |
 | `mts_slice`, `LANES` = 2 | | 16,227 | 3,952 | |
-| `mts_top`, own cells | 25,000 | 8,118 | 3,583 | 8,000 |
+| `mts_top`, own cells | 25,000 | 8,160 | 3,583 | 8,000 |
 
-The synthesized counts of the hub are those of commit 5e6d866, and those of the slice and the
-top of commit 24fdf27, where the slice is mapped at high effort (the `LANES` = 2 row is from the
-first RTL freeze at the default effort and was not run again).
+The synthesized counts are those of commit e789124 (record S7), where the slice is mapped at high
+effort, the best of four draws. The merge repair of commit 4ceb32d added 461 flops to the slice
+(seven bits for each of its 64 FIFO entries, and the entry clock), so its corrected plan rose from
+20,000 to 22,000. The `LANES` = 2 row is from the first RTL freeze at the default effort, before
+that repair, and was not run again.
 
 `LANES` is 4, the highest value, which brings the slice nearest its planned size. The plan's cell
 estimates do not hold for this design: the slice is about a third of its estimate, because its
@@ -80,10 +85,13 @@ that the plan expected. The floorplan is derived from these sizes (doc/floorplan
 
 ## RTL freeze
 
-The RTL is frozen at the revision of this landing. Later RTL changes need a reason from a report,
-a review or a failing test, written in the commit, and must pass `make lockstep`, which compares
-every output with the first RTL release in every cycle of every bench run. The outlines fixed at
-the freeze are:
+The RTL is frozen. Later RTL changes need a reason from a report, a review or a failing test,
+written in the commit, and must pass `make lockstep`, which compares every output in every cycle
+of every bench run with the first RTL release, unless the change is one of behaviour that the
+specification then states. The merge and status repair of commit 4ceb32d is such a change: the
+six runs that it alters (`core_reset`, `order`, `peak`, `random`, `sessions`, `time`) are
+compared with that commit, and the other six with the first release
+(runs/L7-01-merge-status-repair.rst). The outlines fixed at the freeze are:
 
 | Level | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
@@ -149,8 +157,8 @@ applies to a copy of the checkout in `build/eco/tree`: the rule in the specifica
 interface, the reference model, the design review of the change (seven findings, each with its
 fix and the bench run that covers it), the RTL (one flop and the S3 sequence term), six bench
 runs and two drop-numbering scenarios. `make eco-bench` runs the whole bench of the patched tree in
-lockstep with the first RTL release (the bit stays clear, and every output matches in every cycle)
-and the six ECO runs, which pass on the patched RTL and fail on the base's. The sign-off's bench
+lockstep with the references of `make lockstep` (the bit stays clear, and every output matches in
+every cycle) and the six ECO runs, which pass on the patched RTL and fail on the base's. The sign-off's bench
 takes twelve runs at most, so in the ECO configurations two base runs go on after their own
 checks with a scenario: `test=sessions +eco=groups` (every mix of groups, one session with bank
 conflicts) and `test=random +eco=switch` (the bit cleared and set on each slice with copies in
@@ -160,19 +168,18 @@ flight, and its first group after the write checked against the new value).
 `scripts/eco_cones.py`). It synthesizes the patched slice, copies the fan-in cones of the changed
 registers into the database, places only new and resized cells and routes incrementally.
 Floorplan, macros, pins, the hub, the top and every clock tree are frozen. The figures below are
-those of the ECO on the base of commit 24fdf27 (ECO-3), which the clean build of record S5 made
-again with the same cells; ECO-2 on the earlier base of commit 5e6d866 had 114 cells added, 4
-moved and 17 resized.
+those of the ECO on the base of commit e789124 (ECO-4, the slice with the merge repair); ECO-3 on
+the base of commit 24fdf27 had 146 cells added, 24 removed, 24 moved and 36 resized.
 
 | Figure | Result | Run |
 |---|---|---|
-| Registers changed, new | 12 (bits of `u_lanes.s4_seq_term`), 1 | ECO-3 |
-| Cells added, removed, moved, resized | 146, 24, 24, 36 (170 added or moved, limit 250) | ECO-3 |
-| New flop | `u_control.drop_numbering`, a scan flop on the clock leaf of `u_control.event_select[0]`, slice chain 0 from 785 to 786 flops | ECO-3 |
-| Loop slack at SS | +34.4 ps before, +32.7 ps after | `make loop-slack` on the runs of record S5 |
-| Setup / hold of the slice | SS +23.3 / FF +11.4 ps before, +12.1 / +11.4 ps after | sign-off, record S5 |
-| Equivalence with the patched RTL | proved in two steps | `make eco-equiv-slice`, runs/L5-01-eco-equivalence.rst |
-| Hub and top unchanged | the top's DEF equals the base's; the top's and the hub's cells drawn alike in both GDS files | `make eco-unchanged` |
+| Registers changed, new | 12 (bits of `u_lanes.s4_seq_term`), 1 | ECO-4 |
+| Cells added, removed, moved, resized | 67, 16, 5, 10 (72 added or moved, limit 250) | ECO-4 |
+| New flop | `u_control.drop_numbering`, a scan flop on the clock leaf of `u_control.event_select[0]`, slice chain 0 from 861 to 862 flops | ECO-4 |
+| Loop slack at SS | +38.0 ps before, +38.0 ps after | `make loop-slack` on the runs of record S7 |
+| Setup / hold of the slice | SS +26.5 / FF +11.3 ps before, +17.5 / +11.3 ps after | sign-off, record S7 |
+| Equivalence with the patched RTL | proved, the patched RTL to the ECO synthesis and that to the final netlist | `make eco-equiv-slice`, runs/L5-01-eco-equivalence.rst |
+| Hub and top unchanged | top DEF equal; 381 cells under `mts_top` alike in the GDS | `make eco-unchanged` |
 
 The first ECO layout (ECO-1, 106 cells added) kept the base logic of two changed register bits and
 joined the cones of two more to base nets that matched only on random signatures, by which its
@@ -186,27 +193,42 @@ netlist, since the ECO top's DEF is the base top's). The ECO top uses the ECO sl
 GDS and the base hub's; the hub's base sign-off stands for both revisions. `make handoff`
 gathers GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF at each corner and the SDC of each
 mode for every level of both revisions into `build/handoff`, with a manifest that names the
-commit and the sign-off run of each file (doc/integration.rst). On the runs of record S5 it
+commit and the sign-off run of each file (doc/integration.rst). On the runs of record S7 it
 gathered 66 files, with every one of the five runs saying PASS.
 
 ## Open items
 
-`signoff/pending` lists the clock-spread check.
+`signoff/pending` lists the clock-spread check and the slice's starting utilization.
 
-- Clock spread: on the release 1.0 runs the partitions' registers sit up to 23.2 ps from the top's
-  own registers at SS (hub -12.2, slices -20.2, +23.2, +20.5 and -19.1 ps) and up to 8.0 ps at FF,
-  against 5 ps (runs/L6-01-clock-balance.rst). Timing passes with it, flat too. Finer delay
-  chains at the top's partition pins were tried in the layout flow and are not landed.
-- Hold buffers: the block carries 12,992 with the slice counted four times (slice 370, hub
-  10,695, top 817; runs/L4-07-hold-buffers.rst). The hub carries 10,695. The causes of its two unexplained classes were found
-  (runs/L4-07-hold-buffers.rst). Scan hops between clock leaves on different branches of the tree
-  need padding against the OCV derate, and the pipe inputs' budgets count from a register that the
-  constraints choose before the wires are known. Two trials took the hub to 9,195 and 9,996 hold
-  buffers, and to 8,489 together, with timing met in the flow. Neither has landed, because both
-  change the hub's netlist and would need the hub's and both tops' sign-off again.
-- The top's control mutant 110 survives: the event selection's enable of a slice follows `CTRL`
-  from the ring write on, not from the core's capture, and no base run checks when a selection
-  takes effect within the transfer. The other survivors (three of the slice's control draw, four
-  of the hub's, three of the top's), each with its reason, are in runs/L4-06-mutants.rst.
-- The sign-off's DRC deck runs on a sample of each die's windows (runs/S5-release.rst).
-- The plan's cell estimates are off, as the sizes above state.
+- Starting utilization of the slice: 65.58% against its 62% target (one point either side), on
+  the outline fixed at RTL freeze, where it started at 61.91%. The merge repair of commit 4ceb32d
+  adds 461 flops (seven bits for each of the 64 FIFO entries, and the entry clock), which the
+  outline was not sized for. The slice still routes clean and meets timing at 70.9% after routing.
+  Meeting the target needs a larger slice outline, and with it a new top floorplan, or a repair
+  with fewer bits; neither was tried.
+- Clock spread: on the layouts of this release every partition's registers sit within 4.8 ps of
+  the top's own at SS, but up to 7.9 ps from them at FF (hub +7.9, slices -6.0, -7.1, -4.6 and
+  -2.3 ps) against 5 ps (`make clock-spread`, record S7). The top's delay chains are sized at SS,
+  and the partitions' latencies scale differently from the top's between the corners. Timing
+  passes with it, flat too. Finer delay chains at the top's
+  partition pins were tried in the layout flow on the release 1.0 layouts and are not landed
+  (runs/L6-01-clock-balance.rst).
+- Hold buffers: the block carries 10,545 with the slice counted four times (slice 402, hub 7,545,
+  top 1,392; `make hold-buffers` on the final layouts of commit e789124). The hub's two largest
+  classes are its result inputs (3,151), which carry the flat hold budget, and scan hops between
+  clock leaves on different branches of the tree (1,952), which need padding against the OCV
+  derate (runs/L4-07-hold-buffers.rst). Trials on the release 1.0 hub cut its count, and none has
+  landed.
+- Mutants: four survivors lie in the merge repair's FIFO logic (slice 1, 15 and 17, an entry's
+  expired flag, a head's expiry and a head's entry cycle, and top 5, a body entry marked expired
+  as it is written), and no run of this release's bench shows them. The other survivors (slice
+  95, 102 and 106, hub 14, 25 and 28, top 27, 90, 95 and 100) are those of
+  runs/L4-06-mutants.rst under the numbers of the new draw, each with its reason.
+- The merge repair's compare of entry cycles modulo 64 and a head's expiry are checked by the
+  slice unit bench, not by the protocol model, which keeps no entry cycles. In the slice unit
+  bench and the four-state run a crossing monitor's error fails the run through the simulator's
+  exit status only, while the bench's verdict line still reads pass
+  (runs/L7-01-merge-status-repair.rst).
+- The sign-off's DRC deck runs on a sample of each die's windows (runs/S7-release.rst).
+- The plan's cell estimates are off, as the sizes above state; the `LANES` = 2 count was not
+  made again after the merge repair.
