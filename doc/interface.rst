@@ -334,8 +334,9 @@ Consequences that the bench checks:
 - Equal keys accepted in one cycle by pipes whose FIFOs for that slice hold nothing else are
   numbered in pipe order.
 - Otherwise, where acceptance order and key order disagree between pipes or the keys are equal,
-  the order is free and the bench accepts any order that gives every copy of a session a distinct
-  number and numbers each pipe's copies of that session in acceptance order.
+  no order is guaranteed. The bench's general order check then accepts any order that gives every
+  copy of a session a distinct number and numbers each pipe's copies of that session in acceptance
+  order, and its directed cases of the rule above expect the order that the rule gives.
 - Where a pipe's keys go backwards (a correction lowered, or an out-of-range arrival replaced by a
   later time of day), that pipe's keys are still numbered in acceptance order, and keys of other
   pipes are numbered against the one accepted first.

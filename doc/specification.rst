@@ -339,7 +339,9 @@ second load (``test=order``), a session left out for one to five cycles between 
 that its base comes from each forwarding distance and from the bank (``test=sessions``), and a
 second key that holds back another pipe's head (``test=sessions``). The slice unit bench has
 cases for both entry-order variants: a second key that holds back a head that entered in the
-same cycle, and second keys held for more than 32 cycles.
+same cycle, and second keys held for more than 32 cycles. ``test=sessions`` ends with the same
+cases in the block, together with an expired head and a young second key from the FIFO body,
+through every body entry.
 
 RTL freeze
 ----------

@@ -188,7 +188,49 @@ Sign-off
 
 Every level of both revisions gives SIGNOFF PASS with the release bars on these layouts (record
 S7). The sign-off's mutant draws of the changed RTL left four survivors in the new FIFO logic
-(slice 1, 15 and 17, top 5; runs/S7-release.rst), which no run of this bench shows.
+(runs/S7-release.rst), which no run of that bench showed. ``test=sessions`` now ends with four
+directed cases in which the repaired rule fixes the order, each with the acceptance cycles and
+sequence numbers it expects:
+
+- a second key that waited about 50 cycles in the FIFO body, so that it has expired, against a
+  younger head of its session that entered 45 cycles after it (it must go first), in fourteen
+  turns for each pipe so that it is read from every body entry;
+- a head held about 52 cycles against an older second key of its session that entered 40 cycles
+  after it (the head must go first);
+- a second key that enters in the cycle in which a head of its session enters an empty FIFO (the
+  second key holds it back), in 64 turns that meet every value of the entry clock;
+- a young second key from the body that entered one cycle after a head of its session (it holds
+  nothing back), in every slice, pipe and body entry, after two and after three cycles in the
+  body.
+
+The sign-off flips a register's output where it is read, its own hold path included, so a
+flipped expiry flag toggles while its entry waits and is read right or wrong by the parity of the
+wait. The last case therefore reads each entry after waits of both parities.
+
+.. list-table:: Sign-off bench, mutant and coverage checks (``--only bench,mutants,coverage``)
+   :header-rows: 1
+
+   * - Draw
+     - Bench of commit e789124 (record S7)
+     - This bench
+   * - ``mts_slice``, all / control
+     - 27 of 30 (survivors 1, 15, 17) / 17 of 20
+     - 30 of 30 / 17 of 20
+   * - ``mts_top``, all / control
+     - 28 of 30 (survivors 5, 27) / 17 of 20
+     - 29 of 30 (survivor 27) / 17 of 20
+   * - coverage, slice lines / branches
+     - 99.2% / 98.0%
+     - 99.2% / 98.0%
+
+``sessions`` grows from 7,283 to 22,884 cycles, and the other eleven runs are unchanged. Each
+mutant was also made in a copy of the RTL: mutant 1 in its netlist form fails ``sessions`` after
+a wait of two cycles in the body and passes after one of three, and with both waits in the bench
+it fails either way. In copies with one fault in one body entry's expiry flag, written as 1 on a
+write or flipped, the bench catches all 224 slice, pipe and entry positions. A flag that is never
+set is caught in all 56 positions of slice 0 but in only 7 of the 168 of slices 1 to 3. The whole
+sign-off runs were not repeated with this bench, so its gate-level runs and the ECO
+configurations' draws have not seen it.
 
 What was not checked
 --------------------

@@ -2168,6 +2168,250 @@ module mts_tb;
     cycles(100);
   endtask
 
+  // Y waits in held_pipe's FIFO body behind two keys, the first of them held by older keys of
+  // its bank that stream in from a third pipe for 52 cycles. X, of Y's session with a younger
+  // key, enters head_pipe's FIFO 45 cycles after Y, so Y has expired and must still come first.
+  // Y is the only key that passes the body, so fourteen turns read it from every body entry
+  task automatic expired_second(int held_pipe, int head_pipe, int stream_pipe, int turn);
+    tod_t now;
+    int session_x;
+    bit [127:0] first;
+    bit [127:0] next;
+    bit [127:0] x;
+    bit [127:0] y;
+    accepted found_first;
+    accepted found_next;
+    accepted found_x;
+    accepted found_y;
+    string what;
+
+    session_x = same_bank(3 << 2, 8 + 14 * held_pipe + turn);
+    now = tod_hist[cyc];
+    @(posedge clk);
+    for (int i = 0; i < 52; i++) begin
+      push(stream_pipe, plain_desc(stream_pipe, same_bank(1 << 2, 8 + stream_pipe), -3000 + i));
+    end
+    first = marked_desc(held_pipe, same_bank(1 << 2, 16 + held_pipe), 0, now, -2000);
+    next = marked_desc(held_pipe, same_bank(2 << 2, 16 + held_pipe), 0, now, -1990);
+    y = marked_desc(held_pipe, session_x, 0, now, -1980);
+    x = marked_desc(head_pipe, session_x, 0, now, -1000);
+    push_idle(held_pipe, 1);
+    push(held_pipe, first);
+    push(held_pipe, next);
+    push(held_pipe, y);
+    push_idle(head_pipe, 48);
+    push(head_pipe, x);
+    cycles(90);
+
+    what = $sformatf("expired second key of pipe %0d before pipe %0d, turn %0d", held_pipe,
+                     head_pipe, turn);
+    found_first = accepted_of(first, what);
+    found_next = accepted_of(next, what);
+    found_y = accepted_of(y, what);
+    found_x = accepted_of(x, what);
+    if (found_first == null) begin
+      return;
+    end
+    expect_cycle(found_next, found_first.cycle + 1, what);
+    expect_cycle(found_y, found_first.cycle + 2, what);
+    expect_cycle(found_x, found_first.cycle + 47, what);
+    expect_number(found_y, 1, 0, what);
+    expect_number(found_x, 2, 0, what);
+  endtask
+
+  // X heads its FIFO for about 50 cycles, behind a key of another pipe that a stream of older
+  // keys on its bank holds back. Y, of X's session with an older key, enters behind that key 40
+  // cycles after X. Y entered later and has not expired, so X, held past its own expiry, must
+  // still be numbered first
+  task automatic expired_head(int head_pipe, int held_pipe, int stream_pipe);
+    tod_t now;
+    int session_x;
+    bit [127:0] first;
+    bit [127:0] x;
+    bit [127:0] y;
+    accepted found_first;
+    accepted found_x;
+    accepted found_y;
+    string what;
+
+    session_x = same_bank(3 << 2, 64 + head_pipe);
+    now = tod_hist[cyc];
+    @(posedge clk);
+    for (int i = 0; i < 52; i++) begin
+      push(stream_pipe, plain_desc(stream_pipe, same_bank(1 << 2, 8 + stream_pipe), -3000 + i));
+    end
+    first = marked_desc(held_pipe, same_bank(1 << 2, 16 + held_pipe), 0, now, -2000);
+    y = marked_desc(held_pipe, session_x, 0, now, -1900);
+    x = marked_desc(head_pipe, session_x, 0, now, -1000);
+    push(held_pipe, first);
+    push_idle(held_pipe, 40);
+    push(held_pipe, y);
+    push_idle(head_pipe, 1);
+    push(head_pipe, x);
+    cycles(100);
+
+    what = $sformatf("expired head of pipe %0d before a later second key of pipe %0d", head_pipe,
+                     held_pipe);
+    found_first = accepted_of(first, what);
+    found_x = accepted_of(x, what);
+    found_y = accepted_of(y, what);
+    if (found_first == null) begin
+      return;
+    end
+    expect_cycle(found_x, found_first.cycle + 1, what);
+    expect_cycle(found_y, found_first.cycle + 41, what);
+    expect_number(found_x, 1, 0, what);
+    expect_number(found_y, 2, 0, what);
+  endtask
+
+  // W on head_pipe holds back Z on second_pipe for a group. X follows Z and enters as its
+  // second key in the cycle in which Y, of X's session with a younger key, enters head_pipe's
+  // empty FIFO, so X holds Y back. A key a cycle from a third pipe, older than all and on a
+  // bank of its own, keeps the slice busy, so its entry count advances every cycle and the 64
+  // turns, 21 cycles apart, meet every value of it
+  task automatic entry_cycles(int head_pipe, int second_pipe, int busy_pipe);
+    localparam int TURNS = 64;
+    localparam int PERIOD = 21;
+    tod_t base;
+    tod_t now;
+    int session_x;
+    bit [127:0] w[TURNS];
+    bit [127:0] z[TURNS];
+    bit [127:0] x[TURNS];
+    bit [127:0] y[TURNS];
+    accepted found_w;
+    accepted found_z;
+    accepted found_x;
+    accepted found_y;
+    longint start;
+    string what;
+
+    session_x = same_bank(3 << 2, 72 + head_pipe);
+    base = tod_hist[cyc];
+    for (int turn = 0; turn < TURNS; turn++) begin
+      now = tod_hist[cyc];
+      for (int i = 0; i < PERIOD; i++) begin
+        push(busy_pipe, marked_desc(busy_pipe, same_bank(6 << 2, 8 + busy_pipe), 0, base,
+                                    -3000 + PERIOD * turn + i));
+      end
+      w[turn] = marked_desc(head_pipe, same_bank(0, 8 + head_pipe), 0, now, -400);
+      z[turn] = marked_desc(second_pipe, same_bank(0, 16 + second_pipe), 0, now, -300);
+      x[turn] = marked_desc(second_pipe, session_x, 0, now, -200);
+      y[turn] = marked_desc(head_pipe, session_x, 0, now, -199);
+      push(head_pipe, w[turn]);
+      push(head_pipe, y[turn]);
+      push(second_pipe, z[turn]);
+      push(second_pipe, x[turn]);
+      cycles(PERIOD);
+    end
+    cycles(40);
+
+    start = -1;
+    for (int turn = 0; turn < TURNS; turn++) begin
+      what = $sformatf("second key of pipe %0d in the cycle of pipe %0d's head, turn %0d",
+                       second_pipe, head_pipe, turn);
+      found_w = accepted_of(w[turn], what);
+      found_z = accepted_of(z[turn], what);
+      found_x = accepted_of(x[turn], what);
+      found_y = accepted_of(y[turn], what);
+      if (found_w == null) begin
+        continue;
+      end
+      if (start < 0) begin
+        start = found_w.cycle;
+      end
+      expect_cycle(found_w, start + PERIOD * turn, what);
+      expect_cycle(found_z, found_w.cycle, what);
+      expect_cycle(found_x, found_w.cycle + 1, what);
+      expect_cycle(found_y, found_w.cycle + 1, what);
+      expect_number(found_x, 2 * turn + 1, 0, what);
+      expect_number(found_y, 2 * turn + 2, 0, what);
+    end
+  endtask
+
+  // A and B wait at the head of held_pipe's FIFO behind a stream of older keys on A's bank
+  // from a third pipe, and S follows them into the body. H, of S's session with a younger key,
+  // enters head_pipe's FIFO one cycle before S. B holds H back, but S entered later and has not
+  // expired, so H is numbered with B and ahead of S. The turns rotate over slices and pipes, and
+  // the 14 turns of each FIFO in a round meet every body entry. The second round adds a key to
+  // the stream, so that S waits in each entry once for an even and once for an odd number of
+  // cycles
+  task automatic later_seconds();
+    localparam int ROUNDS = 2;
+    localparam int TURNS = ROUNDS * 14 * 16;
+    localparam int PERIOD = 10;
+    tod_t now;
+    int slice;
+    int held_pipe;
+    int head_pipe;
+    int stream_pipe;
+    int round;
+    int session;
+    int stream_session;
+    bit [127:0] a[TURNS];
+    bit [127:0] b[TURNS];
+    bit [127:0] h[TURNS];
+    bit [127:0] s[TURNS];
+    accepted found_a;
+    accepted found_b;
+    accepted found_h;
+    accepted found_s;
+    longint start;
+    string what;
+
+    @(posedge clk);
+    for (int turn = 0; turn < TURNS; turn++) begin
+      slice = turn % 4;
+      held_pipe = (turn / 4) % 4;
+      head_pipe = (held_pipe + 1) % 4;
+      stream_pipe = (held_pipe + 2) % 4;
+      round = turn / (TURNS / ROUNDS);
+      session = same_bank(slice | (5 << 2), 96 + held_pipe);
+      stream_session = same_bank(slice | (1 << 2), 8 + stream_pipe);
+      now = tod_hist[cyc];
+      for (int i = 0; i < 6 + round; i++) begin
+        push(stream_pipe, plain_desc(stream_pipe, stream_session, -3000 + i));
+      end
+      a[turn] = marked_desc(held_pipe, same_bank(stream_session, 16 + held_pipe), 0, now, -2000);
+      b[turn] = marked_desc(held_pipe, same_bank(slice | (2 << 2), 16 + held_pipe), 0, now, -1990);
+      s[turn] = marked_desc(held_pipe, session, 0, now, -1500);
+      h[turn] = marked_desc(head_pipe, session, 0, now, -1000);
+      push_idle(held_pipe, 1);
+      push(held_pipe, a[turn]);
+      push(held_pipe, b[turn]);
+      push_idle(held_pipe, 1);
+      push(held_pipe, s[turn]);
+      push_idle(head_pipe, 3);
+      push(head_pipe, h[turn]);
+      cycles(PERIOD);
+    end
+    cycles(40);
+
+    // the random workload may have used these sessions in slice 1, so S is checked against H
+    start = -1;
+    for (int turn = 0; turn < TURNS; turn++) begin
+      what = $sformatf("later second key of pipe %0d in slice %0d, turn %0d", (turn / 4) % 4,
+                       turn % 4, turn);
+      found_a = accepted_of(a[turn], what);
+      found_b = accepted_of(b[turn], what);
+      found_h = accepted_of(h[turn], what);
+      found_s = accepted_of(s[turn], what);
+      if (found_a == null) begin
+        continue;
+      end
+      if (start < 0) begin
+        start = found_a.cycle;
+      end
+      expect_cycle(found_a, start + PERIOD * turn, what);
+      expect_cycle(found_b, found_a.cycle + 1, what);
+      expect_cycle(found_h, found_a.cycle + 2, what);
+      expect_cycle(found_s, found_a.cycle + 3, what);
+      if (found_h != null && found_h.has_header) begin
+        expect_number(found_s, found_h.record.seq + 1, 0, what);
+      end
+    end
+  endtask
+
   // every order of the four pipes in one group, for each pattern of drop markers by rank
   task automatic group_orders(int slice);
     tod_t now;
@@ -2355,6 +2599,23 @@ module mts_tb;
       generators_off();
       cycles(60);
     end
+
+    // second keys against heads by the cycles in which they entered, in slice 0
+    quiesce();
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      for (int turn = 0; turn < 14; turn++) begin
+        expired_second(pipe, (pipe + 1) % 4, (pipe + 2) % 4, turn);
+      end
+    end
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      expired_head(pipe, (pipe + 1) % 4, (pipe + 2) % 4);
+    end
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      entry_cycles(pipe, (pipe + 1) % 4, (pipe + 2) % 4);
+    end
+
+    // second keys that entered after the head, in every slice
+    later_seconds();
     end_run();
   endtask
 

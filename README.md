@@ -219,11 +219,14 @@ gathered 66 files, with every one of the five runs saying PASS.
   clock leaves on different branches of the tree (1,952), which need padding against the OCV
   derate (runs/L4-07-hold-buffers.rst). Trials on the release 1.0 hub cut its count, and none has
   landed.
-- Mutants: four survivors lie in the merge repair's FIFO logic (slice 1, 15 and 17, an entry's
-  expired flag, a head's expiry and a head's entry cycle, and top 5, a body entry marked expired
-  as it is written), and no run of this release's bench shows them. The other survivors (slice
-  95, 102 and 106, hub 14, 25 and 28, top 27, 90, 95 and 100) are those of
-  runs/L4-06-mutants.rst under the numbers of the new draw, each with its reason.
+- Mutants: the draws of record S7 left four survivors in the merge repair's FIFO logic (slice 1,
+  15 and 17, top 5), which the bench of the release does not show. The bench now has directed
+  cases of the repaired rule that catch all four (slice 30 of 30, top 29 of 30 in the sign-off's
+  bench, mutant and coverage checks), but the whole runs have not been repeated with it
+  (runs/L7-01-merge-status-repair.rst). A body entry's expiry flag that is never set is caught in
+  slice 0 alone. The other survivors (slice 95, 102 and 106, hub 14, 25 and 28, top 27, 90, 95
+  and 100) are those of runs/L4-06-mutants.rst under the numbers of the new draw, each with its
+  reason.
 - The merge repair's compare of entry cycles modulo 64 and a head's expiry are checked by the
   slice unit bench, not by the protocol model, which keeps no entry cycles. In the slice unit
   bench and the four-state run a crossing monitor's error fails the run through the simulator's
