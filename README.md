@@ -25,13 +25,15 @@ listed at the end.
 | Release | Commit | Sign-off records | Rebuild |
 |---|---|---|---|
 | 1.0 | e0fbce5 | S5 (runs/S5-release.rst), S6 (runs/S6-make-signoff.rst) | `git checkout b2234cd && make -j2 signoff SIGNOFF_FLAGS=--release` |
-| 1.0.1 | the commit that adds record S7 | S7 (runs/S7-release.rst) | `make -j2 signoff SIGNOFF_FLAGS=--release` on that commit |
+| 1.0.1 | 52e0a51 | S7 (runs/S7-release.rst) | `git checkout 52e0a51 && make -j2 signoff SIGNOFF_FLAGS=--release` |
 
 Commit b2234cd holds the layout inputs of release 1.0 unchanged and the Makefile with which
 `make signoff` runs as one command. At e0fbce5 itself, make the layouts and the runs first and the
 own checks after them (`make -j2 signoff-levels SIGNOFF_FLAGS=--release && make own-checks`),
 since its own checks do not wait for the runs. Release 1.0.1 has the layout inputs of commit
-e789124; the commits after it up to the release change documents and records only.
+e789124; the commits after it up to the release change documents, records and the clock spread's
+failure test. Commit 6539a10, after the release, adds bench cases that the release's runs did not
+have (section Open items).
 
 ## Targets and results
 
