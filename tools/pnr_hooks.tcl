@@ -29,3 +29,9 @@ proc extract_exact {rules} {
 proc count_route_violations {report} {
     return [detailed_route -check_only -output_drc $report]
 }
+
+# an eco frees only a few cells, so their repair may spend area well beyond the default's
+# trade of area against slack
+proc repair_freely {} {
+    set_opt_config -area_per_period 20
+}
