@@ -426,6 +426,82 @@ proc place_only {movable} {
 }
 place_only [lmap entry $added {lindex $entry 0}]
 
+# A base gate whose net gained loads of new gates drives them through a
+# buffer among them, so that the base paths through it keep their load.
+set new_names [lmap entry $added {[lindex $entry 0] getName}]
+set splits 0
+set hops 0
+foreach net [dict values $touched] {
+    if {[$net getSigType] ne "SIGNAL" || [string match clknet* [$net getName]] || [llength [$net getBTerms]] > 0} {
+        continue
+    }
+    set driver ""
+    set base_loads 0
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {[lsearch -exact $new_names [$inst getName]] >= 0} {
+            lappend new_loads $iterm
+        } else {
+            incr base_loads
+        }
+    }
+    if {$driver eq "" || [lsearch -exact $new_names [$driver getName]] >= 0 || [[$driver getMaster] isSequential] ||
+        $base_loads == 0 || [llength $new_loads] == 0} {
+        continue
+    }
+
+    # where the base net feeds only a buffer that the layout inserted, the new
+    # loads take the buffer's output, which carries the same value
+    set hop $net
+    while {1} {
+        set loads [lmap iterm [$hop getITerms] {expr {[$iterm isInputSignal] && [lsearch -exact $new_loads $iterm] < 0 ? $iterm : [continue]}}]
+        if {[llength $loads] != 1 || [llength [$hop getBTerms]] > 0} {
+            break
+        }
+        set buffer [[lindex $loads 0] getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} {
+            break
+        }
+        set output [[$buffer findITerm Y] getNet]
+        if {$output eq "NULL" || [llength [$output getBTerms]] > 0} {
+            break
+        }
+        set hop $output
+    }
+    if {$hop ne $net} {
+        foreach iterm $new_loads {
+            $iterm disconnect
+            $iterm connect $hop
+        }
+        touch $hop
+        incr hops
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $new_loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [ord::dbu_to_microns [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]]
+    set y [ord::dbu_to_microns [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    set pins [lmap iterm $new_loads {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pins] -location [list $x $y] \
+        -buffer_name eco_split -net_name eco_split]
+    set inst [$block findInst [get_full_name $buffer]]
+    lappend added [list $inst {}]
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+    incr splits
+}
+puts "eco: $hops base nets hand their new loads to the buffer after them, $splits drive them through a new buffer"
+place_only [lmap entry $added {lindex $entry 0}]
+
 # the nets whose pins changed are routed again
 proc reroute {nets} {
     foreach net $nets {
@@ -477,6 +553,23 @@ while {([worst_slack -max] < 0 || [worst_slack -min] < 0) && $round < 3} {
             }
         }
     }
+
+    # a free cell sized up loads the cells that drive it, so they may be sized too
+    foreach inst [lsort -unique $free_cells] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match clknet* [$net getName]]} {
+                continue
+            }
+            foreach driver [$net getITerms] {
+                set master [[$driver getInst] getMaster]
+                if {[$driver isOutputSignal] && ![$master isSequential] && ![$master isBlock]} {
+                    lappend free_cells [$driver getInst]
+                    lappend free_nets $net
+                }
+            }
+        }
+    }
     set_dont_touch [get_cells *]
     set_dont_touch [get_nets *]
     foreach inst [lsort -unique $free_cells] {
@@ -496,6 +589,8 @@ while {([worst_slack -max] < 0 || [worst_slack -min] < 0) && $round < 3} {
             lappend held $inst $status
         }
     }
+    repair_freely
+    repair_design
     repair_timing -setup -setup_margin 0
     repair_timing -hold -hold_margin 0
     foreach {inst status} $held {
