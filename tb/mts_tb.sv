@@ -2412,6 +2412,109 @@ module mts_tb;
     end
   endtask
 
+  // K heads second_pipe's FIFO and H head_pipe's, both held behind older keys of K's bank that
+  // stream in from a third pipe. S, of H's session with a key older than H's, enters behind K a
+  // cycle after H. Keys may follow S after second_gap idle cycles, and one may follow H after
+  // head_gap idle cycles. By the counted ages S holds H back when held is set, else H is
+  // numbered with K and ahead of S. The turns take every pipe's FIFO in every slice
+  task automatic counted_ages(int behind, int second_gap, int head_gap, bit held, int row,
+                              int period);
+    localparam int TURNS = 16;
+    tod_t now;
+    int slice;
+    int second_pipe;
+    int head_pipe;
+    int stream_pipe;
+    int stream_length;
+    int stream_session;
+    int session;
+    bit [127:0] k[TURNS];
+    bit [127:0] s[TURNS];
+    bit [127:0] h[TURNS];
+    bit [127:0] stream_last[TURNS];
+    bit [127:0] behind_s[TURNS][14];
+    bit [127:0] behind_h[TURNS];
+    accepted found_k;
+    accepted found_s;
+    accepted found_h;
+    accepted first;
+    accepted next;
+    string what;
+    int turns;
+
+    // the turn count is held in a variable so that the loops are not unrolled, which would
+    // make the compiled bench much larger
+    turns = TURNS;
+    stream_length = 4 + second_gap + behind;
+    if (head_gap > 0 && stream_length < 4 + head_gap) begin
+      stream_length = 4 + head_gap;
+    end
+    @(posedge clk);
+    for (int turn = 0; turn < turns; turn++) begin
+      slice = turn % 4;
+      second_pipe = turn / 4;
+      head_pipe = (second_pipe + 1) % 4;
+      stream_pipe = (second_pipe + 2) % 4;
+      stream_session = same_bank(slice | (1 << 2), 8 + stream_pipe);
+      session = same_bank(slice | (3 << 2), row + second_pipe);
+      now = tod_hist[cyc];
+      for (int i = 0; i < stream_length; i++) begin
+        stream_last[turn] = marked_desc(stream_pipe, stream_session, 0, now, -3000 + i);
+        push(stream_pipe, stream_last[turn]);
+      end
+      k[turn] = marked_desc(second_pipe, same_bank(stream_session, 16 + second_pipe), 0, now,
+                            -2000);
+      s[turn] = marked_desc(second_pipe, session, 0, now, -1500);
+      h[turn] = marked_desc(head_pipe, session, 0, now, -1000);
+      push_idle(second_pipe, 1);
+      push(second_pipe, k[turn]);
+      push(second_pipe, s[turn]);
+      push_idle(second_pipe, second_gap);
+      for (int j = 0; j < behind; j++) begin
+        behind_s[turn][j] = marked_desc(second_pipe, same_bank(slice | (2 << 2), 16 + second_pipe),
+                                        0, now, -500 + j);
+        push(second_pipe, behind_s[turn][j]);
+      end
+      push_idle(head_pipe, 1);
+      push(head_pipe, h[turn]);
+      if (head_gap > 0) begin
+        behind_h[turn] = marked_desc(head_pipe, same_bank(slice | (6 << 2), 16 + head_pipe), 0, now,
+                                     -400);
+        push_idle(head_pipe, head_gap);
+        push(head_pipe, behind_h[turn]);
+      end
+      cycles(period);
+    end
+    cycles(40);
+
+    // the random workload may have used these sessions in slice 1, so S and H are checked
+    // against each other
+    for (int turn = 0; turn < turns; turn++) begin
+      what = $sformatf("second key of pipe %0d with %0d keys behind, gaps %0d and %0d, slice %0d",
+                       turn / 4, behind, second_gap, head_gap, turn % 4);
+      found_k = accepted_of(k[turn], what);
+      found_s = accepted_of(s[turn], what);
+      found_h = accepted_of(h[turn], what);
+      if (found_k == null) begin
+        continue;
+      end
+      expect_cycle(found_s, found_k.cycle + 1, what);
+      expect_cycle(found_h, found_k.cycle, what);
+      expect_cycle(accepted_of(stream_last[turn], what), found_k.cycle + stream_length - 2, what);
+      for (int j = 0; j < behind; j++) begin
+        expect_cycle(accepted_of(behind_s[turn][j], what), found_k.cycle + 2 + second_gap + j, what);
+      end
+      if (head_gap > 0) begin
+        expect_cycle(accepted_of(behind_h[turn], what), found_k.cycle + 1 + head_gap, what);
+      end
+      first = held ? found_s : found_h;
+      next = held ? found_h : found_s;
+      if (first != null && first.has_header) begin
+        expect_number(next, first.record.seq + 1, 0, what);
+      end
+    end
+  endtask
+
   // every order of the four pipes in one group, for each pattern of drop markers by rank
   task automatic group_orders(int slice);
     tod_t now;
@@ -2616,6 +2719,15 @@ module mts_tb;
 
     // second keys that entered after the head, in every slice
     later_seconds();
+
+    // second keys in their runs, in a full FIFO and behind one key
+    quiesce();
+    counted_ages(14, 0, 0, 0, 100, 48);
+    counted_ages(1, 0, 0, 0, 104, 14);
+
+    // a second key out of its run, and a head out of its own
+    counted_ages(1, 1, 0, 1, 108, 14);
+    counted_ages(0, 0, 1, 1, 112, 14);
     end_run();
   endtask
 
