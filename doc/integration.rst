@@ -60,6 +60,9 @@ Clocks
 ``clk`` runs at up to 1.35 GHz and ``ring_clk`` at up to 125 MHz, asynchronous to each other.
 The ring clock must be at most a quarter of the core clock, because a configuration register is
 captured by the core a few core cycles after its request rises and must not change before that.
+It must also run at 100 MHz or faster, because after a reset of ``clk`` a status crossing holds
+its shadow for 64 core cycles only, and the ring side captures the shadow two ``ring_clk`` edges
+after it first samples the request.
 Both clocks must run while either reset is asserted. In the ``shift`` mode both clocks run at
 100 MHz.
 
@@ -566,10 +569,6 @@ top's delay chains stay as they are.
      - reads and writes as a plain bit, no effect
      - ``DROP_NUMBERING``
      - interface page
-   * - ``ring_clk``
-     - at most a quarter of ``clk``
-     - also at least 100 MHz
-     - interface page
    * - Flops on slice chain 0 (top ports 40, 47, 54, 61)
      - 861
      - 862, with the new flop ``u_control.drop_numbering``
@@ -591,7 +590,7 @@ top's delay chains stay as they are.
      - 12.9% with the new bit clear, 12.9% with it set
      - ``make eco-own-checks``, record S7
 
-The lower bound on ``ring_clk`` exists because the slice's ``init_done`` does not wait for its own
-configuration reload, and the reload must reach the core before the first group is numbered (the
-specification, section Drop numbering). Test patterns of the slice differ between the revisions
+The ECO revision needs the lower bound on ``ring_clk`` for a reason of its own: the slice's
+``init_done`` does not wait for its own configuration reload, and the reload must reach the core
+before the first group is numbered (the specification, section Drop numbering). Test patterns of the slice differ between the revisions
 because of the new flop on chain 0.

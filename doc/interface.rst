@@ -22,7 +22,7 @@ Clocks and resets
    * - ``ring_clk``
      - in
      - Register ring clock, 8.0 ns (125 MHz), asynchronous to ``clk``. Must be at most a quarter
-       of the ``clk`` frequency.
+       of the ``clk`` frequency and at least 100 MHz.
    * - ``rst_n``
      - in
      - Asynchronous active-low reset of the ``clk`` domain.
@@ -63,7 +63,12 @@ Reset of ``ring_clk`` alone:
 - The configuration registers return to their defaults. The core takes the defaults over at most
   three ``ring_clk`` cycles and three ``clk`` cycles after ``ring_rst_n`` rises (about 26 ns) while
   traffic goes on. Copies that pass I2 after that use the default arrival correction.
-- Ring-domain copies of the status counters are cleared and refreshed again within about 60 ns.
+- Ring-domain copies of the status counters are cleared. The first refresh after the reset,
+  within about six ``ring_clk`` cycles, can carry a count from before the reset, because the
+  transfer that the reset interrupts goes on with its shadow. Reads follow the age bound of
+  section Register ring from the twelfth ``ring_clk`` edge after ``ring_rst_n`` rises: the reset
+  synchronizer takes two edges, or three when the rise meets the first edge, and the interrupted
+  transfer and the next one take nine more.
 - Accesses to core registers are refused until the node sees the core active and the reload of
   the defaults has ended, about ten ``ring_clk`` cycles (80 ns) after ``ring_rst_n`` rises.
 - The core-domain data path is not affected.

@@ -150,15 +150,6 @@
  ---------------------
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -22,7 +22,7 @@
-    * - ``ring_clk``
-      - in
-      - Register ring clock, 8.0 ns (125 MHz), asynchronous to ``clk``. Must be at most a quarter
--       of the ``clk`` frequency.
-+       of the ``clk`` frequency and at least 100 MHz.
-    * - ``rst_n``
-      - in
-      - Asynchronous active-low reset of the ``clk`` domain.
 @@ -293,10 +293,100 @@
  
  - a copy gets ``seq + 1`` as its sequence number and reports ``gap``. The state becomes
