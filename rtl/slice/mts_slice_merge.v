@@ -64,7 +64,7 @@ module mts_slice_merge #(
                 end
 
                 // a second key counts as young as the younger of itself and its head, and holds
-                // back only the heads that entered no earlier than it
+                // back the heads that it may have entered no later than
                 assign blocks[4*k+i]    = second_valid[k] && second_older[4*k+i] && head_older[4*k+i] && second_first[4*k+i];
                 assign conflicts[4*k+i] = head_valid[k] && precede[4*k+i] && head_bank[3*k +: 3] == head_bank[3*i +: 3] && head_row[7*k +: 7] != head_row[7*i +: 7];
                 assign stops[4*k+i]     = head_valid[k] && precede[4*k+i] && !eligible[k];

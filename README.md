@@ -68,21 +68,20 @@ the own checks of `make signoff` on the same layouts (in the ECO tree for the EC
 | Level | Planned cells | Synthesized cells | Flops | Corrected plan |
 |---|---|---|---|---|
 | `mts_hub` | 55,000 | 73,007 | 36,179 | 73,000 |
-| `mts_slice`, `LANES` = 4 | 62,000 | 21,686 | 5,297 | 22,000 |
-| `mts_slice`, `LANES` = 2 | | 16,227 | 3,952 | |
-| `mts_top`, own cells | 25,000 | 8,160 | 3,583 | 8,000 |
+| `mts_slice`, `LANES` = 4 | 62,000 | 20,397 | 4,883 | 20,000 |
+| `mts_slice`, `LANES` = 2 | | 16,092 | 4,061 | |
+| `mts_top`, own cells | 25,000 | 8,179 | 3,583 | 8,000 |
 
-The synthesized counts are those of commit e789124 (record S7), where the slice is mapped at high
-effort, the best of four draws. The merge repair of commit 4ceb32d added 461 flops to the slice
-(seven bits for each of its 64 FIFO entries, and the entry clock), so its corrected plan rose from
-20,000 to 22,000. The `LANES` = 2 row is from the first RTL freeze at the default effort, before
-that repair, and was not run again.
+The synthesized counts are those of commit 52593eb, where the slice is mapped at high effort, the
+best of four draws (`make synth-slice-lanes2` for the `LANES` = 2 row). Each key FIFO keeps ten
+bits of ages for the merge order, 47 flops more in the slice than at RTL freeze. The slice unit
+bench passes with `LANES` at 2, 3 and 4.
 
 `LANES` is 4, the highest value, which brings the slice nearest its planned size. The plan's cell
 estimates do not hold for this design: the slice is about a third of its estimate, because its
 state lives in the banks and its logic is four 16-entry FIFOs, a merge and four lanes, and the
 hub is a third larger, because its result queues and slot rows hold 36,000 flops. Neither level
-is padded or cut to meet the estimate. Two lanes save 19% of the slice's cells, not the third
+is padded or cut to meet the estimate. Two lanes save 21% of the slice's cells, not the third
 that the plan expected. The floorplan is derived from these sizes (doc/floorplan.rst).
 
 ## RTL freeze
@@ -90,10 +89,11 @@ that the plan expected. The floorplan is derived from these sizes (doc/floorplan
 The RTL is frozen. Later RTL changes need a reason from a report, a review or a failing test,
 written in the commit, and must pass `make lockstep`, which compares every output in every cycle
 of every bench run with the first RTL release, unless the change is one of behaviour that the
-specification then states. The merge and status repair of commit 4ceb32d is such a change: the
-six runs that it alters (`core_reset`, `order`, `peak`, `random`, `sessions`, `time`) are
-compared with that commit, and the other six with the first release
-(runs/L7-01-merge-status-repair.rst). The outlines fixed at the freeze are:
+specification then states. The merge and status repair of commit 4ceb32d and the FIFO ages of
+commit 52593eb are such changes: the six runs that they alter (`core_reset`, `order`, `peak`,
+`random`, `sessions`, `time`) are compared with commit 52593eb, and the other six with the first
+release (runs/L7-01-merge-status-repair.rst, runs/L8-01-fifo-ages.rst). The outlines fixed at
+the freeze are:
 
 | Level | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
