@@ -307,7 +307,7 @@ tree builder balances a partition by the earliest sink of its view, while the po
 both levels count from the mean arrival at the registers. Each partition's clock pin therefore
 gets a chain of ``BUFx4`` delay buffers beside it after the tree is built. The chain is sized so
 that the partition's mean late register latency behind its pin, written with its timing views
-(hub 322.1 ps, slice 230.4 ps at SS on the layouts of commit e789124), added to the late arrival at the pin gives the mean late
+(hub 322.1 ps, slice 240.2 ps at SS on the layouts of commit 52593eb), added to the late arrival at the pin gives the mean late
 arrival at the top's own registers. The extracted top tree is about 30 ps quicker than its
 estimate, so the final stage sizes the chains again on the routed tree and the extracted
 parasitics, before its repair and detailed route. A chain is rounded towards the shorter one,

@@ -9,7 +9,9 @@ used. Port formats and register behaviour are in the interface page, timing budg
 constraints page and the layout in the floorplan page.
 
 Each figure names the run record or README results row that it comes from, and the commit of the
-layouts measured. Every level of both revisions is signed off (section Sign-off status).
+layouts measured. Every level of both revisions gives SIGNOFF PASS with the release bars; of the
+project's own checks, the clock spread at FF misses its 5 ps, so the design is not signed off
+against that check (section Sign-off status).
 
 Hand-off views
 --------------
@@ -94,8 +96,8 @@ Block ports
 -----------
 
 Every port budget counts from the mean clock arrival at the level's own registers. At the top
-that is the mean late arrival of ``clk`` at the top's registers, 460.5 ps after the ``clk`` pin at
-SS in the final stage of the top's layout of commit e789124. Every input is taken as driven by a
+that is the mean late arrival of ``clk`` at the top's registers, 453.7 ps after the ``clk`` pin at
+SS in the final stage of the top's layout of commit 52593eb. Every input is taken as driven by a
 ``BUFx2_ASAP7_75t_L`` and every output as loading 5 fF. Minimum delays are 0.
 
 .. list-table:: Ports of ``mts_top`` (pins as placed in the layout, the same since commit 6b19f75)
@@ -256,10 +258,10 @@ because the flat design launches from the top's registers earlier than a partiti
 assumes. Between two ring nodes the top's wire has 822 ps of the 8 ns ring cycle.
 
 The top meets these budgets as follows. Its sign-off timing, with each partition as its Liberty
-view, gives +13.1 ps of setup slack at SS and +3.6 ps of hold slack at FF (record S7, release
-1.0.1). Flat timing of the three levels, with their final netlists and the sign-off's parasitics
-stitched across the partitions' pins, gives setup at SS +13.4 ps and hold at FF +3.6 ps in the
-``func`` mode and +456.9 ps of setup and +6.9 ps of hold in the ``shift`` mode (record S7).
+view, gives +4.6 ps of setup slack at SS and +5.9 ps of hold slack at FF (record S8, release
+1.0.2). Flat timing of the three levels, with their final netlists and the sign-off's parasitics
+stitched across the partitions' pins, gives setup at SS +4.1 ps and hold at FF +5.9 ps in the
+``func`` mode and +393.8 ps of setup and +11.9 ps of hold in the ``shift`` mode (record S8).
 
 Clock latencies and delay chains
 --------------------------------
@@ -279,17 +281,17 @@ mean late latency of its ``clk`` registers behind its clock pin:
      - 322.1
      - 239.4
      - 192.3
-     - final layout of commit e789124
+     - final layout of commit e789124 (unchanged since)
    * - ``mts_slice``, base
-     - 230.4
-     - 171.3
-     - 137.9
-     - final layout of commit e789124
+     - 240.2
+     - 178.1
+     - 143.1
+     - final layout of commit 52593eb
    * - ``mts_slice``, ECO
-     - 230.3
-     - 171.2
-     - 137.9
-     - ECO stage on that layout (run ECO-4)
+     - 240.2
+     - 178.1
+     - 143.1
+     - ECO stage on that layout (run ECO-5)
 
 The top's tree builder balances a partition by the earliest sink of its view, while the budgets
 count from the mean at the registers. The top therefore hangs each partition's ``clk`` pin on its
@@ -299,7 +301,7 @@ partition's latency equals the mean late arrival at the top's own registers. The
 sizes the chains again on the routed tree with extracted parasitics, and rounds each towards the
 shorter chain (the floorplan page, section Clock trees).
 
-.. list-table:: Delay chains of the top, final stage of commit e789124, late arrivals at SS
+.. list-table:: Delay chains of the top, final stage of commit 52593eb, late arrivals at SS
    :header-rows: 1
 
    * - Partition
@@ -308,28 +310,28 @@ shorter chain (the floorplan page, section Clock trees).
      - Top's registers, mean (ps)
    * - ``u_hub``
      - none, the pin is on a leaf buffer of its own
-     - 459.9
-     - 460.5
+     - 443.8
+     - 453.7
    * - ``u_slice0``
      - none
-     - 448.9
-     - 460.5
+     - 442.0
+     - 453.7
    * - ``u_slice1``
      - none
-     - 447.9
-     - 460.5
+     - 436.9
+     - 453.7
    * - ``u_slice2``
      - none
-     - 448.7
-     - 460.5
+     - 436.7
+     - 453.7
    * - ``u_slice3``
      - none
-     - 451.3
-     - 460.5
+     - 442.8
+     - 453.7
 
 The clock-tree stage left one delay buffer at the hub's pin. On the routed tree it made the hub
-30.5 ps late, so the final stage took it out, and every partition's registers now fall within
-13 ps before the top's mean without a chain.
+20.1 ps late, so the final stage took it out, and every partition's registers now fall within
+17 ps before the top's mean without a chain.
 
 The chains are part of the top's netlist and layout. The partitions' ``ring_clk`` pins hang on
 leaf buffers of the top's ``ring_clk`` tree, without chains.
@@ -397,35 +399,35 @@ points down, and the chip's own drop to those points comes on top of it.
      - Run
    * - ``mts_top``
      - 2%
-     - 1.01
-     - 0.89
-     - record S7
+     - 1.13
+     - 0.88
+     - record S8
    * - ``mts_hub``
      - 1%
      - 0.74
      - 0.78
-     - record S7
+     - record S8
    * - ``mts_slice``
      - 1%
      - 0.48
-     - 0.48
-     - record S7
+     - 0.50
+     - record S8
    * - largest sum along a path (top and hub)
      - 3%
-     - 1.75
-     - 1.67
-     - ``make ir-sum`` on the runs of record S7
+     - 1.87
+     - 1.65
+     - ``make ir-sum`` on the runs of record S8
 
-The power at the sustained workload, at TT with extracted parasitics, is 223.7 mW for the whole
-block, 98.5 mW for the hub and 29.3 mW for each slice (record S7). The macros' clock power in these
+The power at the sustained workload, at TT with extracted parasitics, is 220.5 mW for the whole
+block, 98.5 mW for the hub and 28.5 mW for each slice (record S8). The macros' clock power in these
 figures is counted from their typical model, so they are estimates.
 
 The data sheet quotes idle power. Idle standard-cell power, with the clocks running and no
-copies, is 12.9% of the standard-cell power at the sustained workload, against a limit of 15%
-(``make idle-power`` on the layouts of record S7). The
+copies, is 12.7% of the standard-cell power at the sustained workload, against a limit of 15%
+(``make idle-power`` on the layouts of record S8). The
 figure leaves out the SRAM macros and, at the top, the partitions.
 
-.. list-table:: Idle and workload standard-cell power at TT (record S7)
+.. list-table:: Idle and workload standard-cell power at TT (record S8)
    :header-rows: 1
 
    * - Level
@@ -433,21 +435,21 @@ figure leaves out the SRAM macros and, at the top, the partitions.
      - Workload (mW)
      - Ratio
    * - ``mts_slice``, each
-     - 0.621
-     - 8.55 to 8.66
-     - 7.2 to 7.3%
+     - 0.515
+     - 7.91 to 8.00
+     - 6.4 to 6.5%
    * - ``mts_hub``
      - 4.919
      - 30.760
      - 16.0%
    * - ``mts_top``, own cells
-     - 2.088
-     - 8.184
-     - 25.5%
+     - 2.018
+     - 8.019
+     - 25.2%
    * - block
-     - 9.492
-     - 73.402
-     - 12.9%
+     - 8.997
+     - 70.632
+     - 12.7%
 
 Scan
 ----
@@ -480,7 +482,7 @@ the scan flops have only an inverted output.
      - slice s
      - 0 to 5
      - ``clk``
-     - 861 on chain 0, 862 on chains 1 to 5
+     - 792 on chain 0, 793 on chains 1 to 5
    * - 46 + 7s
      - slice s
      - 6
@@ -497,9 +499,9 @@ the scan flops have only an inverted output.
      - ``ring_clk``
      - 82
 
-The chains in the table are those stitched in the final layouts of commit e789124. The longest
+The chains in the table are those stitched in the final layouts of commit 52593eb. The longest
 chain has 917 flops, and every one of the 74 chains shifts in simulation (``make chain-lengths``
-and ``make scan-shift`` on those layouts, record S7).
+and ``make scan-shift`` on those layouts, record S8).
 
 Timing results
 --------------
@@ -512,21 +514,21 @@ Timing results
      - ECO revision
      - Run
    * - Setup slack at SS, ``func``
-     - slice +26.5 ps, hub +29.5 ps, top +13.1 ps
-     - slice +17.5 ps, top +13.1 ps
-     - record S7, sign-off of each configuration with ``--release``
+     - slice +19.7 ps, hub +29.5 ps, top +4.6 ps
+     - slice +14.9 ps, top +4.6 ps
+     - record S8, sign-off of each configuration with ``--release``
    * - Hold slack at FF, ``func``
-     - slice +11.3 ps, hub +5.1 ps, top +3.6 ps
-     - slice +11.3 ps, top +3.6 ps
+     - slice +11.6 ps, hub +5.1 ps, top +5.9 ps
+     - slice +11.6 ps, top +5.9 ps
      - as above
    * - Flat timing, ``func``
-     - setup at SS +13.4 ps and hold at FF +3.6 ps
-     - setup at SS +13.4 ps, hold at FF +3.6 ps
-     - ``make flat-timing`` on the runs of record S7
+     - setup at SS +4.1 ps and hold at FF +5.9 ps
+     - setup at SS +4.0 ps, hold at FF +5.9 ps
+     - ``make flat-timing`` on the runs of record S8
    * - Assign loop in one cycle, setup slack at SS
-     - +38.0 ps
-     - +38.0 ps
-     - ``make loop-slack`` on the slice's run of record S7
+     - +38.9 ps
+     - +38.9 ps
+     - ``make loop-slack`` on the slice's run of record S8
 
 The assign loop is closed in one cycle without an exception, and its figure is the slack of the
 loop's worst path in the slice's sign-off timing.
@@ -539,8 +541,10 @@ Sign-off status
 ---------------
 
 Every configuration gives SIGNOFF PASS in the sign-off command's whole run with the release bars
-(record S7, release 1.0.1), on the layouts of commit e789124 built from the committed files into
-an empty build folder. The hand-off manifest names the run of every file.
+(record S8, release 1.0.2), on the layouts of commit 52593eb and the hub's of commit e789124. Of
+the project's own checks, every one passes but the clock spread, which misses its 5 ps at the
+slices (up to 11.6 ps at SS and 12.4 ps at FF, listed in ``signoff/pending``), so the design is
+not signed off against that check. The hand-off manifest names the run of every file.
 
 ECO revision
 ------------
@@ -570,25 +574,25 @@ top's delay chains stay as they are.
      - ``DROP_NUMBERING``
      - interface page
    * - Flops on slice chain 0 (top ports 40, 47, 54, 61)
-     - 861
-     - 862, with the new flop ``u_control.drop_numbering``
-     - ECO-4, on the base of commit e789124
+     - 792
+     - 793, with the new flop ``u_control.drop_numbering``
+     - ECO-5, on the base of commit 52593eb
    * - Slice cells added, removed, moved, resized
      -
-     - 67, 16, 5, 10
-     - ECO-4
+     - 77, 14, 0, 11
+     - ECO-5
    * - Slice setup at SS, hold at FF
-     - +26.5 ps, +11.3 ps
-     - +17.5 ps, +11.3 ps
-     - record S7
+     - +19.7 ps, +11.6 ps
+     - +14.9 ps, +11.6 ps
+     - record S8
    * - Assign loop setup slack at SS
-     - +38.0 ps
-     - +38.0 ps
-     - record S7
+     - +38.9 ps
+     - +38.9 ps
+     - record S8
    * - Idle standard-cell power
-     - 12.9%
-     - 12.9% with the new bit clear, 12.9% with it set
-     - ``make eco-own-checks``, record S7
+     - 12.7%
+     - 12.7% with the new bit clear, 12.7% with it set
+     - ``make eco-own-checks``, record S8
 
 The ECO revision needs the lower bound on ``ring_clk`` for a reason of its own: the slice's
 ``init_done`` does not wait for its own configuration reload, and the reload must reach the core

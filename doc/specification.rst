@@ -384,4 +384,33 @@ The outlines fixed with it are:
      - 209.52
      - 87,209
 
-The top is a 1.99:1 rectangle. The floorplan page derives the outlines.
+The top is a 1.99:1 rectangle. The floorplan page derives the outlines. The levels as laid out
+for release 1.0.2 (record S8, layouts of commit 52593eb, the hub's of commit e789124):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells, flops (synthesis)
+     - Start, end of layout
+     - Setup at SS, hold at FF
+     - Power at TT
+     - Longest chain
+   * - ``mts_slice``
+     - 20,397, 4,883
+     - 62.75%, 67.8%
+     - +19.7 ps, +11.6 ps (assign loop +38.9 ps)
+     - 28.5 mW
+     - 793
+   * - ``mts_hub``
+     - 73,007, 36,179
+     - 64.09%, 70.8%
+     - +29.5 ps, +5.1 ps
+     - 98.5 mW
+     - 917
+   * - ``mts_top``
+     - 8,179, 3,583 (own cells)
+     - 78.2%, 78.9%
+     - +4.6 ps, +5.9 ps
+     - 220.5 mW (block)
+     - 701

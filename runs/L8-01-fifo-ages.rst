@@ -93,3 +93,14 @@ repair_design first (commit ec21ec5).
    * - commit ec21ec5
      - +1.0
      - 77, 14, 0, 11
+
+Sign-off
+--------
+
+Every level of both revisions was laid out again on this RTL and signed off with the release bars
+(record S8, runs/S8-release.rst): slice +19.7 ps setup and +11.6 ps hold, 28.5 mW, mutants 30 of
+30 and 17 of 20; ECO slice +14.9 ps and +11.6 ps; top +4.6 ps and +5.9 ps. ``make
+floorplan-figures`` passes with the slice at 62.75% at the start and 67.78% at the end. The clock
+spread got worse at the slices (up to 11.6 ps at SS, 12.4 ps at FF, against 5 ps), since the new
+slice's latency behind its pin is 9.8 ps longer at SS and the top puts no delay buffer at its
+pins; it stays listed in ``signoff/pending``.

@@ -106,3 +106,12 @@ S7,2026-12-25,mts_hub,signoff,29.5,0.0,5.1,,0,29484,release 1.0.1: SIGNOFF PASS 
 S7,2026-12-25,mts_top,signoff,13.1,0.0,3.6,,0,87209,release 1.0.1: SIGNOFF PASS with --release; drop 1.01%/0.89%; block 223.7 mW; ir-sum largest 1.75%; flat func SS +13.4 FF hold +3.6; clock spread FF up to 7.9 ps (pending)
 S7,2026-12-25,mts_slice_eco,signoff,17.5,0.0,11.3,,0,8981,release 1.0.1: SIGNOFF PASS with --release; 72 cells added or moved; mutants 28/30 and 17/20
 S7,2026-12-25,mts_top_eco,signoff,13.1,0.0,3.6,,0,87209,release 1.0.1: SIGNOFF PASS with --release; block 223.7 mW; mutants 28/30 and 17/20
+L8-01,2026-12-25,mts_slice,final,18.5,0.0,11.5,,0,8981,FIFO ages of the newest key and its run (52593eb): 20397 cells (4883 flops); start 62.75% (target 62%) final 67.78%
+L8-01,2026-12-25,mts_top,final,6.3,0.0,5.9,,0,87209,laid out again on the new slice views; no delay chain at any partition pin; final 78.86%
+ECO-5,2026-12-25,mts_slice_eco,final,-66.2,-827.5,11.6,,0,8981,ECO stage of e789124 on the base of 52593eb: 54 added 14 removed 2 moved 6 resized; base AOI221 sized up for new far loads slowed its OAI221xp5 driver
+ECO-5,2026-12-25,mts_slice_eco,final,1.0,0.0,11.6,,0,8981,ECO stage of ec21ec5: new loads behind buffers (4 hops 23 splits); repair_design each round; 77 added 14 removed 0 moved 11 resized (77 of 250); chain 0 792 -> 793
+S8,2026-12-25,mts_slice,signoff,19.7,0.0,11.6,,0,8981,release 1.0.2: SIGNOFF PASS with --release; drop 0.48%/0.50%; 28.5 mW; mutants 30/30 and 17/20; start 62.75% final 67.78%
+S8,2026-12-25,mts_hub,signoff,29.5,0.0,5.1,,0,29484,release 1.0.2: SIGNOFF PASS with --release (layout of e789124; run again with the bench of baf7b41); drop 0.74%/0.78%; 98.5 mW; mutants 27/30 and 20/20
+S8,2026-12-25,mts_top,signoff,4.6,0.0,5.9,,0,87209,release 1.0.2: SIGNOFF PASS with --release; drop 1.13%/0.88%; block 220.5 mW; ir-sum largest 1.87%; flat func SS +4.1 FF hold +5.9; clock spread slices up to 11.6 ps SS 12.4 ps FF (pending)
+S8,2026-12-25,mts_slice_eco,signoff,14.9,0.0,11.6,,0,8981,release 1.0.2: SIGNOFF PASS with --release; 77 cells added or moved; mutants 30/30 and 17/20
+S8,2026-12-25,mts_top_eco,signoff,4.6,0.0,5.9,,0,87209,release 1.0.2: SIGNOFF PASS with --release; block 220.6 mW; mutants 29/30 and 17/20

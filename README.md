@@ -10,15 +10,15 @@ bit of each slice's `CTRL` register makes drop markers take sequence numbers.
 
 ![mts_top after routing](runs/mts_top_final.png)
 
-**Status: release 1.0.1.** Release 1.0 with the merge and status repair of commit 4ceb32d
-(runs/L7-01-merge-status-repair.rst). Every level of both revisions was laid out again from the
-committed files of commit e789124 into an empty build folder, and each of the five configurations
-gives SIGNOFF PASS in a whole run of the sign-off command with `--release` (record S7,
-runs/S7-release.rst). Every figure below comes from the runs of record S7, unless its row names
-another run. The own checks of `make signoff` pass on the same runs, but for the slice's starting
-utilization and the clock spread, which are listed in `signoff/pending`, and the clock spread's
-failure test, which failed on these layouts and passes since commit 7ae5ba1. What stays open is
-listed at the end.
+**Status: release 1.0.2.** Release 1.0.1 with the slice's key FIFOs keeping the age of their
+newest key and its run in place of an entry cycle in every entry (commit 52593eb,
+runs/L8-01-fifo-ages.rst), which brings the slice's start of placement back to 62.75% in the
+outline fixed at RTL freeze. The slice, the top and the ECO revision were laid out again from the
+committed files, and each of the five configurations gives SIGNOFF PASS in a whole run of the
+sign-off command with `--release` (record S8, runs/S8-release.rst). Every figure below comes from
+the runs of record S8, unless its row names another run. The own checks of `make signoff` pass
+on the same runs, but for the clock spread at the slices, which is listed in `signoff/pending`,
+so the design is not signed off against that check. What stays open is listed at the end.
 
 ## Releases
 
@@ -32,34 +32,34 @@ Commit b2234cd holds the layout inputs of release 1.0 unchanged and the Makefile
 own checks after them (`make -j2 signoff-levels SIGNOFF_FLAGS=--release && make own-checks`),
 since its own checks do not wait for the runs. Release 1.0.1 has the layout inputs of commit
 e789124; the commits after it up to the release change documents, records and the clock spread's
-failure test. Commit 6539a10, after the release, adds bench cases that the release's runs did not
-have (section Open items).
+failure test. Release 1.0.2 has the RTL of commit 52593eb, the ECO stage of commit ec21ec5 and the
+bench of commit baf7b41; the hub's layout is that of commit e789124, unchanged.
 
 ## Targets and results
 
-Runs of record S7: the sign-off command's whole runs with `--release` on each configuration, and
+Runs of record S8: the sign-off command's whole runs with `--release` on each configuration, and
 the own checks of `make signoff` on the same layouts (in the ECO tree for the ECO revision).
 
 | Target | Limit | Base | ECO revision | Run |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 22 ps | setup slack >= 0 | slice +26.5, hub +29.5, top +13.1 ps | slice +17.5, top +13.1 ps | sign-off `slack` |
-| Hold at FF, 8 ps | hold slack >= 0 | slice +11.3, hub +5.1, top +3.6 ps | slice +11.3, top +3.6 ps | sign-off `slack` |
-| Flat timing across the hierarchy | >= 0 in both modes at SS and FF | func SS setup +13.4, hold +27.5; func FF hold +3.6 ps; shift SS setup +456.9, shift FF hold +6.9 ps | as the base: func SS setup +13.4, hold +27.5; func FF hold +3.6 ps; shift SS setup +456.9, shift FF hold +6.9 ps | `make flat-timing` on the runs |
-| Assign loop in one cycle, no exception | setup slack >= 0 | +38.0 ps | +38.0 ps | `make loop-slack` on the slice's run |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 22 ps | setup slack >= 0 | slice +19.7, hub +29.5, top +4.6 ps | slice +14.9, top +4.6 ps | sign-off `slack` |
+| Hold at FF, 8 ps | hold slack >= 0 | slice +11.6, hub +5.1, top +5.9 ps | slice +11.6, top +5.9 ps | sign-off `slack` |
+| Flat timing across the hierarchy | >= 0 in both modes at SS and FF | func SS setup +4.1, hold +25.8; func FF hold +5.9 ps; shift SS setup +393.8, shift FF hold +11.9 ps | func SS setup +4.0, hold +25.8; func FF hold +5.9 ps; shift SS setup +393.8, shift FF hold +11.9 ps | `make flat-timing` on the runs |
+| Assign loop in one cycle, no exception | setup slack >= 0 | +38.9 ps | +38.9 ps | `make loop-slack` on the slice's run |
 | Throughput, random sessions | >= 3.9 copies per cycle | 4.0 | 4.0 | sign-off `bench`, `test=workload` |
 | Throughput, no bank conflict | >= 3.99 copies per cycle | 4.0 | 4.0 | sign-off `bench`, `test=peak` |
 | Latency, descriptor to header | <= 24 cycles | 17 | 17 | sign-off `bench`, `test=peak` |
 | Throughput and latency after one bank conflict | as the two rows above | 4.0 copies per cycle, 18 cycles | 4.0, 18 cycles | sign-off `bench`, `test=peak`, its last phase |
-| SLVT share per level | <= 32% | slice 3.3%, hub 2.3%, top 3.7% | slice 3.4%, hub and top as the base | `make slvt-share` |
-| Idle standard-cell power, TT | <= 15% of workload | 12.9% | 12.9% with the new bit clear, 12.9% with it set | `make idle-power` on the final netlists |
-| Scan chains | <= 1,000 flops (950 planned), one domain each | longest 917; all 74 chains shift | slice chain 0 has 862; all 74 chains shift | `make chain-lengths`, `make scan-shift` |
-| Starting utilization | slice 62%, hub 64% (one point either side) | slice 65.58% (missed, listed in `signoff/pending`), hub 64.09% | the base's placement | `make floorplan-figures` |
+| SLVT share per level | <= 32% | slice 7.2%, hub 2.3%, top 4.1% | slice 7.3%, hub and top as the base | `make slvt-share` |
+| Idle standard-cell power, TT | <= 15% of workload | 12.7% | 12.7% with the new bit clear, 12.7% with it set | `make idle-power` on the final netlists |
+| Scan chains | <= 1,000 flops (950 planned), one domain each | longest 917; all 74 chains shift | slice chain 0 has 793; all 74 chains shift | `make chain-lengths`, `make scan-shift` |
+| Starting utilization | slice 62%, hub 64% (one point either side) | slice 62.75%, hub 64.09% | the base's placement | `make floorplan-figures` |
 | Plain channels between slices | <= 12 um | 10.78 to 10.83 um | the base's | `make floorplan-figures` |
 | Die | about 2:1 | 416.232 x 209.52 um (1.99:1) | the base's | sign-off `goals` |
-| Static IR drop per rail | <= 3% summed over the levels (2% top, 1% a partition) | top 1.01% / 0.89%, hub 0.74% / 0.78%, slice 0.48% / 0.48% (VDD / VSS); largest sum 1.75% (VDD, top and hub) | top 1.01% / 0.89%, slice 0.48% / 0.52%; largest sum 1.75% (VDD, top and hub) | sign-off `ir`; `make ir-sum` |
-| Power at the workload, TT | estimate | block 223.7 mW, hub 98.5 mW, slice 29.3 mW | block 223.7 mW, slice 29.3 mW | sign-off `power` |
-| Mutants caught | 85% of all, 70% of control | slice 27 of 30 and 17 of 20, hub 27 of 30 and 20 of 20, top 28 of 30 and 17 of 20 | slice 28 of 30 and 17 of 20, top 28 of 30 and 17 of 20 | sign-off `mutants` |
-| Coverage | 90% of lines and branches | slice 99.2% and 98.0%, hub 99.4% and 99.3%, top 99.7% and 99.1% | slice 99.2% and 98.1%, top 99.7% and 99.1% | sign-off `coverage` |
+| Static IR drop per rail | <= 3% summed over the levels (2% top, 1% a partition) | top 1.13% / 0.88%, hub 0.74% / 0.78%, slice 0.48% / 0.50% (VDD / VSS); largest sum 1.87% (VDD, top and hub) | top 1.13% / 0.88%, slice 0.48% / 0.50%; largest sum 1.87% (VDD, top and hub) | sign-off `ir`; `make ir-sum` |
+| Power at the workload, TT | estimate | block 220.5 mW, hub 98.5 mW, slice 28.5 mW | block 220.6 mW, slice 28.5 mW | sign-off `power` |
+| Mutants caught | 85% of all, 70% of control | slice 30 of 30 and 17 of 20, hub 27 of 30 and 20 of 20, top 29 of 30 and 17 of 20 | slice 30 of 30 and 17 of 20, top 29 of 30 and 17 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | slice 99.2% and 98.1%, hub 99.4% and 99.3%, top 99.7% and 99.1% | slice 99.2% and 98.2%, top 99.7% and 99.2% | sign-off `coverage` |
 | Equivalence, final netlist to RTL | proved | every level, the hub's in two steps | ECO slice in two steps (runs/L5-01-eco-equivalence.rst) | `make equiv-final-LEVEL`, `make eco-equiv-slice` |
 | DRC, LVS | no class of error beyond a stock block's | clean at every level | clean on both | sign-off `drc`, `lvs` |
 
@@ -169,19 +169,22 @@ flight, and its first group after the write checked against the new value).
 `make eco-slice` runs the ECO on the slice's routed base (`flow/stages/eco.tcl`, with
 `scripts/eco_cones.py`). It synthesizes the patched slice, copies the fan-in cones of the changed
 registers into the database, places only new and resized cells and routes incrementally.
-Floorplan, macros, pins, the hub, the top and every clock tree are frozen. The figures below are
-those of the ECO on the base of commit e789124 (ECO-4, the slice with the merge repair); ECO-3 on
-the base of commit 24fdf27 had 146 cells added, 24 removed, 24 moved and 36 resized.
+Floorplan, macros, pins, the hub, the top and every clock tree are frozen. New loads of a base
+net take the output of the repeater after it where the net feeds only a repeater, and otherwise a
+new buffer among them, so that base paths keep their load; each repair round fixes slews first
+and may size the drivers of the cells it frees (runs/L8-01-fifo-ages.rst). The figures below are
+those of the ECO on the base of commit 52593eb (ECO-5); ECO-4 on the base of commit e789124 had 67
+cells added, 16 removed, 5 moved and 10 resized.
 
 | Figure | Result | Run |
 |---|---|---|
-| Registers changed, new | 12 (bits of `u_lanes.s4_seq_term`), 1 | ECO-4 |
-| Cells added, removed, moved, resized | 67, 16, 5, 10 (72 added or moved, limit 250) | ECO-4 |
-| New flop | `u_control.drop_numbering`, a scan flop on the clock leaf of `u_control.event_select[0]`, slice chain 0 from 861 to 862 flops | ECO-4 |
-| Loop slack at SS | +38.0 ps before, +38.0 ps after | `make loop-slack` on the runs of record S7 |
-| Setup / hold of the slice | SS +26.5 / FF +11.3 ps before, +17.5 / +11.3 ps after | sign-off, record S7 |
+| Registers changed, new | 12 (bits of `u_lanes.s4_seq_term`), 1 | ECO-5 |
+| Cells added, removed, moved, resized | 77, 14, 0, 11 (77 added or moved, limit 250) | ECO-5 |
+| New flop | `u_control.drop_numbering`, a scan flop on the clock leaf of `u_control.event_select[0]`, slice chain 0 from 792 to 793 flops | ECO-5 |
+| Loop slack at SS | +38.9 ps before, +38.9 ps after | `make loop-slack` on the runs of record S8 |
+| Setup / hold of the slice | SS +19.7 / FF +11.6 ps before, +14.9 / +11.6 ps after | sign-off, record S8 |
 | Equivalence with the patched RTL | proved, the patched RTL to the ECO synthesis and that to the final netlist | `make eco-equiv-slice`, runs/L5-01-eco-equivalence.rst |
-| Hub and top unchanged | top DEF equal; 381 cells under `mts_top` alike in the GDS | `make eco-unchanged` |
+| Hub and top unchanged | top DEF equal; 380 cells under `mts_top` alike in the GDS | `make eco-unchanged` |
 
 The first ECO layout (ECO-1, 106 cells added) kept the base logic of two changed register bits and
 joined the cones of two more to base nets that matched only on random signatures, by which its
@@ -195,45 +198,35 @@ netlist, since the ECO top's DEF is the base top's). The ECO top uses the ECO sl
 GDS and the base hub's; the hub's base sign-off stands for both revisions. `make handoff`
 gathers GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF at each corner and the SDC of each
 mode for every level of both revisions into `build/handoff`, with a manifest that names the
-commit and the sign-off run of each file (doc/integration.rst). On the runs of record S7 it
-gathered 66 files, with every one of the five runs saying PASS.
+commit and the sign-off run of each file (doc/integration.rst).
 
 ## Open items
 
-`signoff/pending` lists the clock-spread check and the slice's starting utilization.
+`signoff/pending` lists the clock-spread check.
 
-- Starting utilization of the slice: 65.58% against its 62% target (one point either side), on
-  the outline fixed at RTL freeze, where it started at 61.91%. The merge repair of commit 4ceb32d
-  adds 461 flops (seven bits for each of the 64 FIFO entries, and the entry clock), which the
-  outline was not sized for. The slice still routes clean and meets timing at 70.9% after routing.
-  Meeting the target needs a larger slice outline, and with it a new top floorplan, or a repair
-  with fewer bits; neither was tried.
-- Clock spread: on the layouts of this release every partition's registers sit within 4.8 ps of
-  the top's own at SS, but up to 7.9 ps from them at FF (hub +7.9, slices -6.0, -7.1, -4.6 and
-  -2.3 ps) against 5 ps (`make clock-spread`, record S7). The top's delay chains are sized at SS,
-  and the partitions' latencies scale differently from the top's between the corners. Timing
-  passes with it, flat too. Finer delay chains at the top's
-  partition pins were tried in the layout flow on the release 1.0 layouts and are not landed
-  (runs/L6-01-clock-balance.rst).
-- Hold buffers: the block carries 10,545 with the slice counted four times (slice 402, hub 7,545,
-  top 1,392; `make hold-buffers` on the final layouts of commit e789124). The hub's two largest
-  classes are its result inputs (3,151), which carry the flat hold budget, and scan hops between
-  clock leaves on different branches of the tree (1,952), which need padding against the OCV
-  derate (runs/L4-07-hold-buffers.rst). Trials on the release 1.0 hub cut its count, and none has
+- Clock spread: on the layouts of this release the hub's registers sit within 4.2 ps of the
+  top's own at both corners, but the slices' sit 5.3 to 11.6 ps before them at SS and 5.5 to
+  12.4 ps at FF, against 5 ps (`make clock-spread`, record S8). The slice's latency behind its pin
+  rose by 9.8 ps at SS with the new slice layout, and the top's delay buffer of 37 ps is coarser
+  than that shortfall, so the final stage puts none at the slices' pins. Flat timing passes with
+  it. Finer delay chains at the top's partition pins were tried in the layout flow on the release
+  1.0 layouts and are not landed (runs/L6-01-clock-balance.rst).
+- Hold buffers: the block carries 10,397 with the slice counted four times (slice 499, hub 7,545,
+  top 856; `make hold-buffers` on the final layouts of record S8). The hub's two largest
+  classes are its result inputs, which carry the flat hold budget, and scan hops between clock
+  leaves on different branches of the tree, which need padding against the OCV derate
+  (runs/L4-07-hold-buffers.rst). Trials on the release 1.0 hub cut its count, and none has
   landed.
-- Mutants: the draws of record S7 left four survivors in the merge repair's FIFO logic (slice 1,
-  15 and 17, top 5), which the bench of the release does not show. The bench now has directed
-  cases of the repaired rule that catch all four (slice 30 of 30, top 29 of 30 in the sign-off's
-  bench, mutant and coverage checks), but the whole runs have not been repeated with it
-  (runs/L7-01-merge-status-repair.rst). A body entry's expiry flag that is never set is caught in
-  slice 0 alone. The other survivors (slice 95, 102 and 106, hub 14, 25 and 28, top 27, 90, 95
-  and 100) are those of runs/L4-06-mutants.rst under the numbers of the new draw, each with its
-  reason.
-- The merge repair's compare of entry cycles modulo 64 and a head's expiry are checked by the
-  slice unit bench, not by the protocol model, which keeps no entry cycles. In the slice unit
-  bench and the four-state run a crossing monitor's error fails the run through the simulator's
-  exit status only, while the bench's verdict line still reads pass
-  (runs/L7-01-merge-status-repair.rst).
-- The sign-off's DRC deck runs on a sample of each die's windows (runs/S7-release.rst).
-- The plan's cell estimates are off, as the sizes above state; the `LANES` = 2 count was not
-  made again after the merge repair.
+- Mutants: the draws of record S8 leave the survivors of runs/L4-06-mutants.rst under the new
+  draws' numbers (slice 95, 104 and 107, hub 14, 25 and 28, top 27, 90, 95 and 100), each with its reason.
+  The FIFO logic of commit 52593eb has none; its two survivors of the first draw are caught by
+  the directed cases of commit baf7b41.
+- The protocol model's FIFOs are two deep, so its second key is always the newest key and never
+  outside its run. A second key outside its run is checked by the slice unit bench and the block
+  bench's directed cases. In the slice unit bench and the four-state run a crossing monitor's
+  error fails the run through the simulator's exit status only, while the bench's verdict line
+  still reads pass (runs/L7-01-merge-status-repair.rst).
+- The interface's bound for status reads after a reset of `ring_clk` alone (twelve `ring_clk`
+  edges) is derived from the RTL of the crossing and the reset synchronizer; no run measures it.
+- The sign-off's DRC deck runs on a sample of each die's windows (runs/S8-release.rst).
+- The plan's cell estimates are off, as the sizes above state.
