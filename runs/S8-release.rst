@@ -140,4 +140,10 @@ the 322 time records back to 09:26:38 gave the recorded SHA-256 exactly, so the 
 same, and the file was restored that way before the hand-off. Every input of the five runs then
 matched its recorded SHA-256.
 
+``make handoff`` then refused the tops' GDS as older than the partitions' GDS that they merge,
+since make had written the hub's GDS again at 09:56 with the same geometry after the top's GDS of
+09:28; the sign-off's levels check had passed on the top with those files. The two tops' GDS were
+given a newer date (``touch``), and ``make handoff`` on commit b4dc819 gathered 66 files with all
+five runs PASS.
+
 The DRC deck ran on the windows that the sign-off command samples, as in the earlier records.

@@ -26,6 +26,7 @@ so the design is not signed off against that check. What stays open is listed at
 |---|---|---|---|
 | 1.0 | e0fbce5 | S5 (runs/S5-release.rst), S6 (runs/S6-make-signoff.rst) | `git checkout b2234cd && make -j2 signoff SIGNOFF_FLAGS=--release` |
 | 1.0.1 | 52e0a51 | S7 (runs/S7-release.rst) | `git checkout 52e0a51 && make -j2 signoff SIGNOFF_FLAGS=--release` |
+| 1.0.2 | b4dc819 | S8 (runs/S8-release.rst) | `git checkout b4dc819 && make -j2 signoff SIGNOFF_FLAGS=--release` |
 
 Commit b2234cd holds the layout inputs of release 1.0 unchanged and the Makefile with which
 `make signoff` runs as one command. At e0fbce5 itself, make the layouts and the runs first and the
@@ -198,7 +199,8 @@ netlist, since the ECO top's DEF is the base top's). The ECO top uses the ECO sl
 GDS and the base hub's; the hub's base sign-off stands for both revisions. `make handoff`
 gathers GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF at each corner and the SDC of each
 mode for every level of both revisions into `build/handoff`, with a manifest that names the
-commit and the sign-off run of each file (doc/integration.rst).
+commit and the sign-off run of each file (doc/integration.rst). On the runs of record S8 at
+commit b4dc819 it gathered 66 files, with every one of the five runs saying PASS.
 
 ## Open items
 
