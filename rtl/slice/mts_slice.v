@@ -35,8 +35,11 @@ module mts_slice #(
     wire [27:0]  head_row;
     wire [39:0]  head_session;
     wire [3:0]   head_drop;
-    wire [23:0]  head_age;
-    wire [23:0]  second_age;
+    wire [23:0]  head_time;
+    wire [3:0]   head_expired;
+    wire [23:0]  second_time;
+    wire [3:0]   second_expired;
+    reg  [5:0]   entry_time;
     wire [5:0]   order;
     wire         conflict_end;
 
@@ -85,6 +88,15 @@ module mts_slice #(
         .rst       (ring_rst)
     );
 
+    // entry clock of the key FIFOs, counting every cycle in which a FIFO holds or takes a key
+    always @(posedge clk) begin
+        if (rst) begin
+            entry_time <= 6'd0;
+        end else if (|push || |head_valid) begin
+            entry_time <= entry_time + 6'd1;
+        end
+    end
+
     // S1: key FIFOs, entry {drop, session[11:2], key}
     generate
         for (pipe = 0; pipe < 4; pipe = pipe + 1) begin : g_fifo
@@ -98,13 +110,16 @@ module mts_slice #(
                 .scan_en        (scan_en),
                 .push           (push[pipe]),
                 .push_entry     ({key_data[45*pipe+34 +: 11], key_data[45*pipe +: 32]}),
+                .entry_time     (entry_time),
                 .pop            (take[pipe]),
                 .head_valid     (head_valid[pipe]),
                 .head           (head),
-                .head_age       (head_age[6*pipe +: 6]),
+                .head_time      (head_time[6*pipe +: 6]),
+                .head_expired   (head_expired[pipe]),
                 .second_valid   (second_valid[pipe]),
                 .second_key     (second_key[32*pipe +: 32]),
-                .second_age     (second_age[6*pipe +: 6]),
+                .second_time    (second_time[6*pipe +: 6]),
+                .second_expired (second_expired[pipe]),
                 .credit         (credit[pipe])
             );
 
@@ -124,10 +139,12 @@ module mts_slice #(
         .head_key       (head_key),
         .head_bank      (head_bank),
         .head_row       (head_row),
-        .head_age       (head_age),
+        .head_time      (head_time),
+        .head_expired   (head_expired),
         .second_valid   (second_valid),
         .second_key     (second_key),
-        .second_age     (second_age),
+        .second_time    (second_time),
+        .second_expired (second_expired),
         .take           (take),
         .order          (order),
         .conflict_end   (conflict_end)

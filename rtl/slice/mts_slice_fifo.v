@@ -4,30 +4,29 @@ module mts_slice_fifo (
     input  wire        scan_en,
     input  wire        push,
     input  wire [42:0] push_entry,
+    input  wire [5:0]  entry_time,
     input  wire        pop,
     output reg         head_valid,
     output reg  [42:0] head,
-    output reg  [5:0]  head_age,
+    output reg  [5:0]  head_time,
+    output reg         head_expired,
     output reg         second_valid,
     output wire [31:0] second_key,
-    output reg  [5:0]  second_age,
+    output reg  [5:0]  second_time,
+    output reg         second_expired,
     output reg         credit
 );
 
     localparam BODY = 14;
 
-    // ages count the cycles since a key entered, 1 in the cycle after its push, and stop at
-    // 33, which stands for any age from 33 on: a key held that long counts as having entered
-    // no later than every head
-    localparam [5:0] AGE_LIMIT = 6'd33;
-
     reg  [4:0]      count;
     reg  [BODY-1:0] body_read;
     reg  [BODY-1:0] body_write;
     reg  [42:0]     second;
-    reg  [5:0]      tail_age;
-    reg  [3:0]      run;
     wire [42:0]     body_chain [0:BODY];
+    wire [6:0]      body_time_chain [0:BODY];
+    wire            head_expiring;
+    wire            second_expiring;
 
     wire [4:0]      kept;
     wire [4:0]      count_next;
@@ -39,9 +38,6 @@ module mts_slice_fifo (
     wire            storage_enable;
     wire            storage_clk;
 
-    wire [6:0]      head_sum;
-    wire [6:0]      second_sum;
-
     assign second_key       = second[31:0];
     assign kept             = count - {4'd0, pop};
     assign count_next       = kept + {4'd0, push};
@@ -51,18 +47,10 @@ module mts_slice_fifo (
     assign second_from_push = push && kept == 5'd1;
     assign body_push        = push && kept >= 5'd2;
 
-    // the FIFO keeps only the age of its newest key and how many of its newest keys entered in
-    // consecutive cycles. a key is then no younger than the newest key's age plus one cycle for
-    // each key that entered after it, and exactly that old if it is one of that run. the head
-    // takes that lower bound. the second key takes it where it is exact, and the limit, which
-    // counts as no later than every head, where it is not
-    assign head_sum   = {1'b0, tail_age} + {2'd0, count} - 7'd1;
-    assign second_sum = {1'b0, tail_age} + {2'd0, count} - 7'd2;
-
-    always @(*) begin
-        head_age   = head_sum >= {1'b0, AGE_LIMIT} ? AGE_LIMIT : head_sum[5:0];
-        second_age = second_sum >= {1'b0, AGE_LIMIT} || count - 5'd2 >= {1'b0, run} ? AGE_LIMIT : second_sum[5:0];
-    end
+    // an entry expires once it has been held for 32 cycles of the entry clock, which counts
+    // modulo 64, so the merge compares only entries younger than that
+    assign head_expiring   = entry_time == {~head_time[5], head_time[4:0]};
+    assign second_expiring = entry_time == {~second_time[5], second_time[4:0]};
 
     genvar n;
 
@@ -100,20 +88,6 @@ module mts_slice_fifo (
         end
     end
 
-    // the newest key's age and run, read only while the FIFO holds keys, so set by the push
-    always @(posedge storage_clk) begin
-        if (push) begin
-            tail_age <= 6'd1;
-            if (kept != 5'd0 && tail_age == 6'd1) begin
-                run <= run == 4'd15 ? run : run + 4'd1;
-            end else begin
-                run <= 4'd1;
-            end
-        end else if (tail_age != AGE_LIMIT) begin
-            tail_age <= tail_age + 6'd1;
-        end
-    end
-
     always @(posedge clk) begin
         if (rst) begin
             credit <= 1'b0;
@@ -125,30 +99,70 @@ module mts_slice_fifo (
     // head, second and body entries
     always @(posedge storage_clk) begin
         if (head_from_second) begin
-            head <= second;
+            head         <= second;
+            head_time    <= second_time;
+            head_expired <= second_expired || second_expiring;
         end else if (head_from_push) begin
-            head <= push_entry;
+            head         <= push_entry;
+            head_time    <= entry_time;
+            head_expired <= 1'b0;
+        end else if (head_expiring) begin
+            head_expired <= 1'b1;
         end
         if (second_from_body) begin
-            second <= body_chain[BODY];
+            second         <= body_chain[BODY];
+            second_time    <= body_time_chain[BODY][5:0];
+            second_expired <= body_time_chain[BODY][6];
         end else if (second_from_push) begin
-            second <= push_entry;
+            second         <= push_entry;
+            second_time    <= entry_time;
+            second_expired <= 1'b0;
+        end else if (second_expiring) begin
+            second_expired <= 1'b1;
         end
     end
 
-    assign body_chain[0] = 43'd0;
+    assign body_chain[0]     = 43'd0;
+    assign body_time_chain[0] = 7'd0;
 
     generate
         for (n = 0; n < BODY; n = n + 1) begin : g_body
-            reg [42:0] entry;
+            reg  [42:0] entry;
+            reg  [5:0]  time_in;
+            reg         expired;
+            wire        expiring;
+            wire        write;
+            wire        entry_clk;
+
+            assign expiring = entry_time == {~time_in[5], time_in[4:0]};
+
+            // each entry has a gate of its own, which opens on every push while the write
+            // pointer is at it: a push that goes to the head or the second key finds the body
+            // empty, so the entry it also writes is free
+            assign write = push && body_write[n];
+
+            mts_clock_gate u_entry_gate (
+                .clk     (clk),
+                .enable  (write),
+                .scan_en (scan_en),
+                .gclk    (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry   <= push_entry;
+                time_in <= entry_time;
+            end
 
             always @(posedge storage_clk) begin
-                if (body_push && body_write[n]) begin
-                    entry <= push_entry;
+                if (write) begin
+                    expired <= 1'b0;
+                end else if (expiring) begin
+                    expired <= 1'b1;
                 end
             end
 
-            assign body_chain[n+1] = body_chain[n] | ({43{body_read[n]}} & entry);
+            assign body_chain[n+1]     = body_chain[n] | ({43{body_read[n]}} & entry);
+            assign body_time_chain[n+1] = body_time_chain[n] | ({7{body_read[n]}} & {expired || expiring, time_in});
         end
     endgenerate
 

@@ -5,10 +5,12 @@ module mts_slice_merge #(
     input  wire [127:0] head_key,
     input  wire [11:0]  head_bank,
     input  wire [27:0]  head_row,
-    input  wire [23:0]  head_age,
+    input  wire [23:0]  head_time,
+    input  wire [3:0]   head_expired,
     input  wire [3:0]   second_valid,
     input  wire [127:0] second_key,
-    input  wire [23:0]  second_age,
+    input  wire [23:0]  second_time,
+    input  wire [3:0]   second_expired,
     output wire [3:0]   take,
     output wire [5:0]   order,
     output wire         conflict_end
@@ -40,14 +42,15 @@ module mts_slice_merge #(
                     assign precede[4*k+i]      = 1'b0;
                 end else begin : g_other
                     wire [31:0] second_difference;
+                    wire [5:0]  entry_difference;
 
                     // second of pipe k against head of pipe i
                     assign second_difference   = head_key[32*i +: 32] - second_key[32*k +: 32];
                     assign second_older[4*k+i] = second_difference != 32'd0 && !second_difference[31];
 
-                    // may have entered its FIFO no later than the head: the second key's age is an
-                    // upper bound and the head's a lower one, and both stop at the same limit
-                    assign second_first[4*k+i] = second_age[6*k +: 6] >= head_age[6*i +: 6];
+                    // entered its FIFO no later than the head; an expired entry counts as earlier
+                    assign entry_difference    = head_time[6*i +: 6] - second_time[6*k +: 6];
+                    assign second_first[4*k+i] = second_expired[k] || (!head_expired[i] && !entry_difference[5]);
 
                     // head against head, one subtractor per pair
                     if (k < i) begin : g_pair
@@ -64,7 +67,7 @@ module mts_slice_merge #(
                 end
 
                 // a second key counts as young as the younger of itself and its head, and holds
-                // back the heads that it may have entered no later than
+                // back only the heads that entered no earlier than it
                 assign blocks[4*k+i]    = second_valid[k] && second_older[4*k+i] && head_older[4*k+i] && second_first[4*k+i];
                 assign conflicts[4*k+i] = head_valid[k] && precede[4*k+i] && head_bank[3*k +: 3] == head_bank[3*i +: 3] && head_row[7*k +: 7] != head_row[7*i +: 7];
                 assign stops[4*k+i]     = head_valid[k] && precede[4*k+i] && !eligible[k];
