@@ -52,10 +52,9 @@ LOCKSTEP_REF ?= 6092c61
 LOCKSTEP_DIR = build/lockstep
 
 # the runs whose outputs the repaired merge rule and the status hold after a reset of clk change,
-# as the specification states, are compared with the latest commit that changed them instead:
-# 4ceb32d changed all six, and 52593eb, whose FIFOs bound the entry order, changed sessions
+# as the specification states, are compared with the release that made that change instead
 LOCKSTEP_CHANGED ?= core_reset order peak random sessions time
-LOCKSTEP_CHANGED_REF ?= 52593eb
+LOCKSTEP_CHANGED_REF ?= 4ceb32d
 
 # $(call lockstep_pair,CURRENT RTL,FOLDER[,REFERENCE])
 define lockstep_pair
