@@ -24,10 +24,6 @@ const
   -- an expired second key counts as having entered no later than every head
   EXPIRED_HOLDS: true;
 
-  -- a head outside its FIFO's run counts no older than it is, so a second
-  -- key that entered no later still holds it back
-  OUTSIDE_HEADS_HELD: true;
-
   -- cycles after the last offer by which every key must be numbered: the
   -- merge takes at least one key a cycle, and S4 to S6 take three more
   DRAIN_LIMIT: PIPES * DEPTH + 3;
@@ -49,15 +45,13 @@ type
   kind_t: enum { none, copy, drop };
 
   -- wait[p] counts the entries of FIFO p that arrived no later than this
-  -- one, which with outside (the key has left its FIFO's run) is all the
-  -- merge needs of the entry cycles
+  -- one, which is all the merge needs of the entry cycles
   entry_t: record
     session: session_t;
     drop: boolean;
     key: key_value_t;
     wait: array [pipe_t] of fill_t;
     expired: boolean;
-    outside: boolean;
   end;
 
   fifo_t: record
@@ -154,11 +148,8 @@ begin
   return i < fifo[p].entries[j].wait[q] & !(j < fifo[q].entries[i].wait[p]);
 end;
 
--- the second key of FIFO q holds back the head of FIFO p. a FIFO keeps only
--- its newest key's age and run, so a head outside the run counts a lower
--- bound of its age and a second key outside it counts as expired. whether
--- that bound lets a later second key hold an outside head is left free.
-function holds_back(q: pipe_t; p: pipe_t; later_holds: boolean): boolean;
+-- the second key of FIFO q holds back the head of FIFO p
+function holds_back(q: pipe_t; p: pipe_t): boolean;
 var
   older: boolean;
   entered_first: boolean;
@@ -171,7 +162,7 @@ begin
   if !older then
     return false;
   end;
-  if fifo[q].entries[1].expired | fifo[q].entries[1].outside then
+  if fifo[q].entries[1].expired then
     return EXPIRED_HOLDS;
   end;
   if SAME_CYCLE_HOLDS then
@@ -179,23 +170,7 @@ begin
   else
     entered_first := arrived_before(q, 1, p, 0);
   end;
-  if fifo[p].entries[0].outside then
-    return OUTSIDE_HEADS_HELD & (entered_first | later_holds);
-  end;
   return entered_first & !fifo[p].entries[0].expired;
-end;
-
--- a head that only the free choice holds back
-function choice_holds(): boolean;
-begin
-  for q: pipe_t do
-    for p: pipe_t do
-      if fifo[p].fill > 0 & holds_back(q, p, true) & !holds_back(q, p, false) then
-        return true;
-      end;
-    end;
-  end;
-  return false;
 end;
 
 -- S4: each key's row is read, and a forwarded key needs no word
@@ -275,7 +250,7 @@ end;
 
 -- S2 and S3: order the heads, take the longest run of them that meets the
 -- group limits and in which no head is held back, and form each key's terms
-procedure merge(var g: group_t; var taken: taken_t; later_holds: boolean);
+procedure merge(var g: group_t; var taken: taken_t);
 var
   order: array [pipe_t] of pipe_t;
   count: pipe_count_t;
@@ -335,7 +310,7 @@ begin
           end;
         end;
         for q: pipe_t do
-          if holds_back(q, p, later_holds) then
+          if holds_back(q, p) then
             stop := true;
           end;
         end;
@@ -472,7 +447,6 @@ begin
       f.entries[f.fill].drop := kind = drop;
       f.entries[f.fill].key := key;
       f.entries[f.fill].expired := false;
-      f.entries[f.fill].outside := false;
       f.fill := f.fill + 1;
     end;
   end;
@@ -545,15 +519,11 @@ begin
   quiet_cycles := 0;
 end;
 
--- one key offered to each pipe's FIFO, written at the end of the cycle.
--- only a head behind an older head can be held, so with two pipes one
--- choice a cycle covers every outside head.
+-- one key offered to each pipe's FIFO, written at the end of the cycle
 ruleset kind_0: kind_t; session_0: session_t; key_0: key_value_t;
-        kind_1: kind_t; session_1: session_t; key_1: key_value_t;
-        later_holds: boolean do
+        kind_1: kind_t; session_1: session_t; key_1: key_value_t do
   rule "slice cycle"
     (NUMBERING | (kind_0 != drop & kind_1 != drop))
-    & (!later_holds | choice_holds())
   ==>
   var
     next_data: group_t;
@@ -563,7 +533,7 @@ ruleset kind_0: kind_t; session_0: session_t; key_0: key_value_t;
     taken: taken_t;
     fill_before: array [pipe_t] of fill_t;
   begin
-    merge(next_read, taken, later_holds);
+    merge(next_read, taken);
     for p: pipe_t do
       if taken[p] then
         pop_head(p);
@@ -655,21 +625,6 @@ begin
   for p: pipe_t do
     if oldest[p] then
       fifo[p].entries[first[p]].expired := true;
-    end;
-  end;
-end;
-
--- a key leaves its run when a later key enters after a cycle without a
--- push, and every key ahead of it leaves with it
-ruleset p: pipe_t; i: slot_t do
-  rule "keys leave their run"
-    KEYS > 1 & fifo[p].fill > 1 & i < fifo[p].fill - 1 & !fifo[p].entries[i].outside
-  ==>
-  begin
-    for j: slot_t do
-      if j <= i then
-        fifo[p].entries[j].outside := true;
-      end;
     end;
   end;
 end;

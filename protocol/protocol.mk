@@ -8,7 +8,7 @@ MODEL_CC ?= cc
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
 
 MODEL_PASS := spine assign assign_merge
-MODEL_FAIL := spine_ready assign_forward2 assign_heads assign_same_cycle assign_expired assign_outside
+MODEL_FAIL := spine_ready assign_forward2 assign_heads assign_same_cycle assign_expired
 
 # each variant fails with its own assertion, and any other outcome fails make
 MODEL_EXPECT_spine_ready := I1 overflow
@@ -16,7 +16,6 @@ MODEL_EXPECT_assign_forward2 := base taken from a state that a newer group repla
 MODEL_EXPECT_assign_heads := younger key numbered before an older key of another pipe
 MODEL_EXPECT_assign_same_cycle := younger key numbered before an older key of another pipe
 MODEL_EXPECT_assign_expired := younger key numbered before an older key of another pipe
-MODEL_EXPECT_assign_outside := younger key numbered before an older key of another pipe
 
 .PHONY: model
 model: $(MODEL_PASS:%=$(MODEL_DIR)/%.pass) $(MODEL_FAIL:%=$(MODEL_DIR)/%.fail)
@@ -63,12 +62,6 @@ $(MODEL_DIR)/assign_expired.m: protocol/assign.m
 	@mkdir -p $(@D)
 	sed -e 's/^  NUMBERING: true;/  NUMBERING: false;/' -e 's/^  EXPIRED_HOLDS: true;/  EXPIRED_HOLDS: false;/' $< > $@
 	grep -q '^  EXPIRED_HOLDS: false;' $@
-	grep -q '^  NUMBERING: false;' $@
-
-$(MODEL_DIR)/assign_outside.m: protocol/assign.m
-	@mkdir -p $(@D)
-	sed -e 's/^  NUMBERING: true;/  NUMBERING: false;/' -e 's/^  OUTSIDE_HEADS_HELD: true;/  OUTSIDE_HEADS_HELD: false;/' $< > $@
-	grep -q '^  OUTSIDE_HEADS_HELD: false;' $@
 	grep -q '^  NUMBERING: false;' $@
 
 $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
