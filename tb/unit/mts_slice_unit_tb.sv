@@ -107,39 +107,23 @@ module mts_slice_unit_tb;
         model_pop = 4'd0;
     endtask
 
-    // entry order of a second key against another pipe's head, by the interface page's rule:
-    // each FIFO knows only its newest key's age and how many of its newest keys entered in
-    // consecutive cycles. a key with m keys after it is at least the newest key's age plus m
-    // old, and exactly that old within the run; the head takes that lower bound, the second
-    // key that age within the run and the limit outside it. ages stop at 33, so a key held for
-    // more than 32 cycles counts as no later than any head
-    function automatic int fifo_run(input int pipe);
-        int run;
-
-        run = 1;
-        while (run < model_entry_edge[pipe].size() &&
-               model_entry_edge[pipe][model_entry_edge[pipe].size() - run] ==
-               model_entry_edge[pipe][model_entry_edge[pipe].size() - run - 1] + 1) begin
-            run++;
-        end
-        return run;
-    endfunction
-
-    function automatic int limited_age(input int age);
-        return age > 33 ? 33 : age;
-    endfunction
-
+    // entry order of a second key against another pipe's head. the entry clock stops only while
+    // every FIFO is empty, so clock edges count its cycles between any two keys held together.
+    // an entry held for more than 32 cycles has expired. an expired second key counts as entered
+    // no later than every head, and an expired head as entered before every unexpired second key
     function automatic bit entered_no_later(input int pipe, input int head_pipe);
-        int newest;
-        int second_age;
-        int head_age;
+        int second_held;
+        int head_held;
 
-        newest   = edge_count - model_entry_edge[pipe][model_entry_edge[pipe].size() - 1];
-        second_age = model_entry_edge[pipe].size() - 2 < fifo_run(pipe) ?
-                     limited_age(newest + model_entry_edge[pipe].size() - 2) : 33;
-        newest   = edge_count - model_entry_edge[head_pipe][model_entry_edge[head_pipe].size() - 1];
-        head_age = limited_age(newest + model_entry_edge[head_pipe].size() - 1);
-        return second_age >= head_age;
+        second_held = edge_count - model_entry_edge[pipe][1];
+        head_held   = edge_count - model_entry_edge[head_pipe][0];
+        if (second_held > 32) begin
+            return 1'b1;
+        end
+        if (head_held > 32) begin
+            return 1'b0;
+        end
+        return model_entry_edge[pipe][1] <= model_entry_edge[head_pipe][0];
     endfunction
 
     // one merge step of the numbering order, written as a walk over the sorted candidates
@@ -497,12 +481,11 @@ module mts_slice_unit_tb;
         expect_number(what, 1, 0, base + (held_back ? 3 : 2));
     endtask
 
-    // keys outside their FIFO's run of newest keys. pipe 0 enters keys in cycles 0 and 2 and
-    // pipe 1 one younger key in cycle 1, while pipe 2 stalls the merge; then gap_pipe enters one
-    // more key four cycles after its last. with pipe 0 behind the gap, its second key of cycle
-    // 2 is outside the run and holds back pipe 1's head, which entered a cycle earlier. with
-    // pipe 1 behind the gap, its head counts as one cycle older than its newest key, younger than
-    // pipe 0's second key, and is held back too. without the gap neither holds back
+    // keys outside their FIFO's run, the newest keys that entered in consecutive cycles. pipe 0
+    // enters keys in cycles 0 and 2 and pipe 1 one younger key in cycle 1, while pipe 2 stalls
+    // the merge; then gap_pipe enters one more key four cycles after its last, which leaves pipe
+    // 0's second key or pipe 1's head outside the run. pipe 0's second key entered after pipe 1's
+    // head and holds it back in none of the cases
     task automatic run_case(input string what, input int gap_pipe, input bit gap);
         logic [11:0] session;
         logic [31:0] base;
@@ -520,8 +503,8 @@ module mts_slice_unit_tb;
         release_offers();
 
         expect_number(what, 0, 0, base + 1);
-        expect_number(what, 0, 1, base + (gap ? 2 : 3));
-        expect_number(what, 1, 0, base + (gap ? 3 : 2));
+        expect_number(what, 0, 1, base + 3);
+        expect_number(what, 1, 0, base + 2);
     endtask
 
     logic [11:0] s_a;
