@@ -242,15 +242,27 @@ module mts_tb;
 
   int          scenario_mark = 0;
 
-  // one session and arrival offset a pipe, and a single copy that cuts in on one pipe
+  // one session and arrival offset a pipe, and copies that cut in on one pipe, one a cycle
   bit          fixed_on = 0;
   int          fixed_session[4];
   longint      fixed_offset[4];
-  bit          cut_in_pending = 0;
+  int          cut_in_sessions[$];
   int          cut_in_pipe = 0;
-  int          cut_in_session = 0;
   longint      cut_in_offset = 0;
   longint      cut_in_cycle = -1;
+
+  // cycles of each period of twenty that a generating pipe leaves out, from pause_origin on
+  localparam int PAUSE_PERIOD = 20;
+  localparam int PAUSE_LENGTH = 3;
+  bit          pauses_on = 0;
+  longint      pause_origin = 0;
+  int          pause_first[4];
+
+  // offers and cycles without desc_ready in a window of cycles
+  longint      window_first = -1;
+  longint      window_last = -2;
+  int          window_offers[4];
+  int          window_not_ready[4];
 
   int          latency_max = 0;
   int          latency_calm_count = 0;
@@ -380,8 +392,8 @@ module mts_tb;
     if (fixed_on) begin
       session = fixed_session[pipe];
       arrival = arrival_for(pipe, fixed_offset[pipe]);
-      if (cut_in_pending && pipe == cut_in_pipe) begin
-        session = cut_in_session;
+      if (cut_in_sessions.size() > 0 && pipe == cut_in_pipe) begin
+        session = cut_in_sessions[0];
         arrival = arrival_for(pipe, cut_in_offset);
       end
       return make_desc(session, 0, arrival[31:30], arrival[29:0], random_opaque());
@@ -416,6 +428,15 @@ module mts_tb;
       end
     endcase
     return make_desc(session, drop, arrival[31:30], arrival[29:0], random_opaque());
+  endfunction
+
+  function automatic bit paused(int pipe);
+    longint phase;
+    if (!pauses_on || pause_first[pipe] < 0 || cyc < pause_origin) begin
+      return 0;
+    end
+    phase = (cyc - pause_origin) % PAUSE_PERIOD;
+    return phase >= pause_first[pipe] && phase < pause_first[pipe] + PAUSE_LENGTH;
   endfunction
 
   function automatic bit has_value(bit [31:0] list[$], bit [31:0] value);
@@ -868,6 +889,9 @@ module mts_tb;
       if (gen_on[p] && gen_kind != GEN_OFF) begin
         valid = rng.below(100) < gen_rate[p];
         data = generated(p);
+        if (paused(p)) begin
+          valid = 0;
+        end
       end else if (offers[p].size() > 0) begin
         if (offers[p][0].idle) begin
           void'(offers[p].pop_front());
@@ -878,6 +902,12 @@ module mts_tb;
       end
       desc_valid[p] = valid;
       desc_data[p] = data;
+      if (cyc >= window_first && cyc <= window_last) begin
+        window_offers[p] += valid;
+        if (desc_ready[p] !== 1'b1) begin
+          window_not_ready[p]++;
+        end
+      end
       if (desc_ready[p] === 1'b0) begin
         ready_fell[p] = 1;
       end else if (desc_ready[p] === 1'b1) begin
@@ -886,8 +916,8 @@ module mts_tb;
       if (valid && desc_ready[p] === 1'b1 && monitors_on) begin
         record_transfer(p, cyc, data);
         keys_session[data[33:32]].push_back(int'(data[43:32]));
-        if (fixed_on && cut_in_pending && p == cut_in_pipe) begin
-          cut_in_pending = 0;
+        if (fixed_on && cut_in_sessions.size() > 0 && p == cut_in_pipe) begin
+          void'(cut_in_sessions.pop_front());
           cut_in_cycle = cyc;
         end
         if (!(gen_on[p] && gen_kind != GEN_OFF)) begin
@@ -1697,6 +1727,7 @@ module mts_tb;
       fail($sformatf("only %0d copies were free of backpressure and bank conflicts",
                      latency_calm_count));
     end
+    pauses_after_conflicts();
     conflict_recovery();
     end_run();
   endtask
@@ -1720,21 +1751,20 @@ module mts_tb;
       fixed_offset[p] = p == 0 ? -100 : 0;
     end
     cut_in_pipe = 2;
-    cut_in_session = 32 * (row[0] + 1);
     cut_in_offset = -200;
     fixed_on = 1;
     generators(GEN_WORKLOAD, 100);
     cycles(250);
 
-    cut_in_pending = 1;
+    cut_in_sessions.push_back(32 * (row[0] + 1));
     waited = 0;
-    while (cut_in_pending && waited < 1000) begin
+    while (cut_in_sessions.size() > 0 && waited < 1000) begin
       @(posedge clk);
       waited++;
     end
-    if (cut_in_pending) begin
+    if (cut_in_sessions.size() > 0) begin
       fail("the copy on pipe 0's bank was never accepted");
-      cut_in_pending = 0;
+      cut_in_sessions.delete();
       cut_in_cycle = cyc;
     end
     while (cyc < cut_in_cycle + 49) begin
@@ -1784,6 +1814,124 @@ module mts_tb;
     start(48'd700, 30'd400000000, 32'h0000_BDA1);
     conflict_recovery();
     end_run();
+  endtask
+
+  // the sessions and delays of conflict_recovery on rows of their own, with three older copies
+  // on pipe 0's bank from pipe 2 in consecutive cycles. pipe 0 then offers in every cycle, so the
+  // backlog that the conflicts leave in its FIFO never drains. pipes 1 to 3 each leave out three
+  // cycles of every twenty, five cycles apart, for 3.55 copies a cycle. from 100 cycles after the
+  // conflicts every header must come within the latency limit and every offer must be taken
+  task automatic pauses_after_conflicts();
+    localparam int WINDOW = 4000;
+    int row[4];
+    longint conflict;
+    longint first;
+    longint last;
+    longint count;
+    int offered;
+    int latency;
+    int worst;
+    int longest[4];
+    int late[4];
+    int copies[4];
+
+    row = '{50, 60, 70, 80};
+    ready_all(READY_ON, 100);
+    for (int p = 0; p < 4; p++) begin
+      fixed_session[p] = 4 * p + 32 * row[p];
+      fixed_offset[p] = p == 0 ? -100 : 0;
+    end
+    cut_in_pipe = 2;
+    cut_in_offset = -200;
+    pause_first = '{-1, 15, 10, 5};
+    fixed_on = 1;
+    generators(GEN_WORKLOAD, 100);
+    cycles(250);
+
+    // conflicts in the next three cycles, then the pauses
+    conflict = cyc + 1;
+    for (int i = 1; i <= 3; i++) begin
+      cut_in_sessions.push_back(32 * (row[0] + i));
+    end
+    pause_origin = conflict + 3;
+    pauses_on = 1;
+    first = conflict + 2 + 100;
+    last = first + WINDOW - 1;
+    for (int p = 0; p < 4; p++) begin
+      window_offers[p] = 0;
+      window_not_ready[p] = 0;
+    end
+    window_first = first;
+    window_last = last;
+    while (cyc < last) begin
+      @(posedge clk);
+    end
+    window_first = -1;
+    window_last = -2;
+    pauses_on = 0;
+    if (cut_in_sessions.size() > 0 || cut_in_cycle != conflict + 2) begin
+      fail($sformatf("the copies on pipe 0's bank were accepted up to cycle %0d, meant for cycles %0d to %0d",
+                     cut_in_cycle, conflict, conflict + 2));
+      cut_in_sessions.delete();
+    end
+    quiesce();
+    fixed_on = 0;
+
+    // every copy of the window, from its transfer to its header's first cycle
+    count = 0;
+    worst = 0;
+    for (int p = 0; p < 4; p++) begin
+      longest[p] = 0;
+      late[p] = 0;
+      copies[p] = 0;
+    end
+    foreach (all_desc[i]) begin
+      if (all_desc[i].cycle < first || all_desc[i].cycle > last) begin
+        continue;
+      end
+      count++;
+      copies[all_desc[i].pipe]++;
+      if (!all_desc[i].has_header) begin
+        fail($sformatf("pipe %0d: copy of cycle %0d after the bank conflicts returned no header",
+                       all_desc[i].pipe, all_desc[i].cycle));
+        continue;
+      end
+      latency = int'(all_desc[i].first_valid - all_desc[i].cycle);
+      if (latency > longest[all_desc[i].pipe]) begin
+        longest[all_desc[i].pipe] = latency;
+      end
+      if (latency > worst) begin
+        worst = latency;
+      end
+      if (latency > LATENCY_LIMIT) begin
+        late[all_desc[i].pipe]++;
+      end
+    end
+    $display("bank conflicts on pipe 2 in cycles %0d to %0d, window of cycles %0d to %0d", conflict,
+             conflict + 2, first, last);
+    offered = 0;
+    for (int p = 0; p < 4; p++) begin
+      offered += window_offers[p];
+      $display("pipe %0d: %0d offers, %0d copies, longest %0d cycles to the header, %0d later than %0d, desc_ready low in %0d cycles",
+               p, window_offers[p], copies[p], longest[p], late[p], LATENCY_LIMIT,
+               window_not_ready[p]);
+    end
+    $display("FIGURE pauses_copies_per_cycle %0.4f", rate(count, WINDOW));
+    $display("FIGURE pauses_latency_cycles %0d", worst);
+
+    if (offered != WINDOW / PAUSE_PERIOD * (4 * PAUSE_PERIOD - 3 * PAUSE_LENGTH)) begin
+      fail($sformatf("%0d offers in the window of pauses, expected 3.55 a cycle", offered));
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (late[p] > 0) begin
+        fail($sformatf("pipe %0d: %0d headers more than %0d cycles after their transfer, the longest after %0d, with pauses after three bank conflicts",
+                       p, late[p], LATENCY_LIMIT, longest[p]));
+      end
+      if (window_not_ready[p] > 0 || copies[p] != window_offers[p]) begin
+        fail($sformatf("pipe %0d: desc_ready low in %0d cycles and %0d of %0d offers taken, with pauses after three bank conflicts",
+                       p, window_not_ready[p], copies[p], window_offers[p]));
+      end
+    end
   endtask
 
   task automatic test_idle();
@@ -2415,10 +2563,11 @@ module mts_tb;
   // K heads second_pipe's FIFO and H head_pipe's, both held behind older keys of K's bank that
   // stream in from a third pipe. S, of H's session with a key older than H's, enters behind K a
   // cycle after H. Keys may follow S after second_gap idle cycles, and one may follow H after
-  // head_gap idle cycles. By the counted ages S holds H back when held is set, else H is
-  // numbered with K and ahead of S. The turns take every pipe's FIFO in every slice
-  task automatic counted_ages(int behind, int second_gap, int head_gap, bit held, int row,
-                              int period);
+  // head_gap idle cycles. A second key holds a head back only if it entered its FIFO no later
+  // than the head or has waited there more than 32 cycles, so whatever the gaps S never holds H
+  // back, and H is numbered with K and ahead of S. The turns take every pipe's FIFO in every
+  // slice
+  task automatic gaps_behind_keys(int behind, int second_gap, int head_gap, int row, int period);
     localparam int TURNS = 16;
     tod_t now;
     int slice;
@@ -2437,8 +2586,6 @@ module mts_tb;
     accepted found_k;
     accepted found_s;
     accepted found_h;
-    accepted first;
-    accepted next;
     string what;
     int turns;
 
@@ -2507,10 +2654,8 @@ module mts_tb;
       if (head_gap > 0) begin
         expect_cycle(accepted_of(behind_h[turn], what), found_k.cycle + 1 + head_gap, what);
       end
-      first = held ? found_s : found_h;
-      next = held ? found_h : found_s;
-      if (first != null && first.has_header) begin
-        expect_number(next, first.record.seq + 1, 0, what);
+      if (found_h != null && found_h.has_header) begin
+        expect_number(found_s, found_h.record.seq + 1, 0, what);
       end
     end
   endtask
@@ -2720,14 +2865,14 @@ module mts_tb;
     // second keys that entered after the head, in every slice
     later_seconds();
 
-    // second keys in their runs, in a full FIFO and behind one key
+    // later second keys in a full FIFO and behind one key
     quiesce();
-    counted_ages(14, 0, 0, 0, 100, 48);
-    counted_ages(1, 0, 0, 0, 104, 14);
+    gaps_behind_keys(14, 0, 0, 100, 48);
+    gaps_behind_keys(1, 0, 0, 104, 14);
 
-    // a second key out of its run, and a head out of its own
-    counted_ages(1, 1, 0, 1, 108, 14);
-    counted_ages(0, 0, 1, 1, 112, 14);
+    // an idle cycle behind the second key, and one behind the head
+    gaps_behind_keys(1, 1, 0, 108, 14);
+    gaps_behind_keys(0, 0, 1, 112, 14);
     end_run();
   endtask
 
