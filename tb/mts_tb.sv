@@ -1916,8 +1916,8 @@ module mts_tb;
                p, window_offers[p], copies[p], longest[p], late[p], LATENCY_LIMIT,
                window_not_ready[p]);
     end
-    $display("FIGURE pauses_copies_per_cycle %0.4f", rate(count, WINDOW));
-    $display("FIGURE pauses_latency_cycles %0d", worst);
+    $display("pauses after conflicts: %0.4f copies per cycle, longest %0d cycles to the header",
+             rate(count, WINDOW), worst);
 
     if (offered != WINDOW / PAUSE_PERIOD * (4 * PAUSE_PERIOD - 3 * PAUSE_LENGTH)) begin
       fail($sformatf("%0d offers in the window of pauses, expected 3.55 a cycle", offered));
