@@ -72,12 +72,32 @@ set before_timing [timing_figures]
 set before_cells [cell_state]
 
 # registers whose cones differ between the two synthesized netlists
+# A base net serves the new cones only with the setup slack that their logic after it needs,
+# because the cones are copied from the patched netlist, which synthesis timed from registers.
+# The drop-numbering cones of the S4 terms add up to 280 ps after the base net that they tap.
+set eco_reuse_slack 280
+set late {}
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction==output"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $eco_reuse_slack} {
+        foreach net [get_nets -quiet -of_objects $pin] {
+            dict set late [string map {\\ {}} [get_full_name $net]] 1
+        }
+    }
+}
 set layout_nets $out/eco_layout_nets.txt
 set file [open $layout_nets w]
+set kept 0
 foreach net [$block getNets] {
-    puts $file [string map {\\ {}} [$net getName]]
+    set name [string map {\\ {}} [$net getName]]
+    if {![dict exists $late $name]} {
+        puts $file $name
+        incr kept
+    }
 }
 close $file
+puts "eco: [dict size $late] base nets with less than $eco_reuse_slack ps of setup slack are not reused, $kept are"
+
 set patch $out/eco_patch.txt
 puts [exec python3 scripts/eco_cones.py $::env(BASE_NETLIST) $::env(NETLIST) \
     $lef_dir $lib_dir $layout_nets $patch]
