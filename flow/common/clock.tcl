@@ -231,21 +231,18 @@ proc split_leaf_gates {pattern size cell} {
 }
 
 # The tree builder balances a partition by the earliest sink of its timing
-# view. Each partition's clock pin then gets a chain of delay buffers beside
-# it, so that the partition's registers, at their own mean latency behind the
-# pin, are clocked with the top's registers, between a quarter of a stage late
-# and three quarters early. A partition that the tree clocks late is reported,
-# since a chain can only delay it.
-proc balance_blocks {blocks delay_buffer {routed 0}} {
+# view. Each partition's clock pin then gets a chain of delay buffers ahead of
+# the tree's buffer that drives the pin alone, so that the pin keeps a strong
+# driver and the clock slew at it stays what the tree gave. The chain puts the
+# partition's registers, at their own mean latency behind the pin and moved by
+# the partition's aim, between a quarter of a stage late and three quarters
+# early against the top's registers, and trim_blocks closes the rest. A
+# partition that the tree clocks late is reported, since a chain can only
+# delay it.
+proc balance_blocks {blocks delay_buffer aims {routed 0}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $delay_buffer]
-    set block_pins [lmap name [dict keys $blocks] {string cat $name /clk}]
-    set top_registers {}
-    foreach pin [all_registers -clock clk -clock_pins] {
-        if {[get_full_name $pin] ni $block_pins} {
-            lappend top_registers $pin
-        }
-    }
+    set top_registers [top_register_pins $blocks]
     # a BUFx4 driving its twin at SS, until a chain is measured
     set stage_delay 18.0
 
@@ -253,35 +250,30 @@ proc balance_blocks {blocks delay_buffer {routed 0}} {
         if {!$routed} {
             estimate_parasitics -placement
         }
-        set sum 0.0
-        foreach pin $top_registers {
-            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-        }
-        set mean [expr {$sum / [llength $top_registers]}]
+        set mean [mean_arrival $top_registers]
         set changed 0
 
         dict for {name latency} $blocks {
-            set iterm [[$block findInst $name] findITerm clk]
+            set aim [block_aim $aims $name]
+            set end [block_chain_end $name]
             set pin_time [get_property [get_pins $name/clk] arrival_max_rise]
-            set gap [expr {$mean - $latency - $pin_time}]
+            set gap [expr {$mean + $aim - $latency - $pin_time}]
             set chain [block_chain $name]
             set chain_delay 0.0
             if {[llength $chain] > 0} {
-                set chain_delay [expr {$pin_time - [get_property [get_pins [[lindex $chain 0] getName]/A] arrival_max_rise]}]
+                set chain_delay [expr {[iterm_arrival $end] - [get_property [get_pins [[lindex $chain 0] getName]/A] arrival_max_rise]}]
                 set stage_delay [expr {$chain_delay / [llength $chain]}]
             }
-            # rounded towards the shorter chain: a partition clocked late makes the top pad
-            # the hold of its pipe inputs, whose minimum input delay is 0
             set stages [expr {max(0, int(floor(($chain_delay + $gap) / $stage_delay + 0.25)))}]
-            puts [format "balance_blocks: round %d, %s registers at %.1f ps, the top's at %.1f ps, %d delay buffers of %.1f ps" \
-                $round $name [expr {$pin_time + $latency}] $mean $stages $stage_delay]
+            puts [format "balance_blocks: round %d, %s registers at %.1f ps, the top's at %.1f ps, aim %+.1f ps, %d delay buffers of %.1f ps" \
+                $round $name [expr {$pin_time + $latency}] $mean $aim $stages $stage_delay]
             if {$stages == [llength $chain]} {
                 continue
             }
             set changed 1
 
-            # the chain is built anew between the tree's net and the pin
-            set source [$iterm getNet]
+            # the chain is built anew between the tree's net and the chain's end
+            set source [$end getNet]
             if {[llength $chain] > 0} {
                 set source [[[lindex $chain 0] findITerm A] getNet]
                 foreach stage $chain {
@@ -290,13 +282,13 @@ proc balance_blocks {blocks delay_buffer {routed 0}} {
                     odb::dbNet_destroy $out
                 }
             }
-            if {[$iterm getNet] ne "NULL"} {
-                $iterm disconnect
+            if {[$end getNet] ne "NULL"} {
+                $end disconnect
             }
             if {$routed && [$source getWire] ne "NULL"} {
                 odb::dbWire_destroy [$source getWire]
             }
-            lassign [$iterm getAvgXY] found x y
+            lassign [$end getAvgXY] found x y
             set net $source
             for {set stage 0} {$stage < $stages} {incr stage} {
                 set cell [odb::dbInst_create $block $master clkbuf_block_${name}_$stage]
@@ -307,7 +299,7 @@ proc balance_blocks {blocks delay_buffer {routed 0}} {
                 $cell setLocation $x $y
                 $cell setPlacementStatus PLACED
             }
-            $iterm connect $net
+            $end connect $net
         }
         if {!$changed} {
             break
@@ -316,15 +308,131 @@ proc balance_blocks {blocks delay_buffer {routed 0}} {
         detailed_placement
     }
 
+    # On the routed tree the leaf buffer takes the size that brings the registers nearest the
+    # aim, from sizes strong enough to keep the slew at the pin that the views assume.
+    if {$routed} {
+        set mean [mean_arrival $top_registers]
+        dict for {name latency} $blocks {
+            set leaf [block_leaf $name]
+            if {$leaf eq ""} {
+                continue
+            }
+            set aim [block_aim $aims $name]
+            set vt [regsub {^.*_ASAP7_75t_} [[$leaf getMaster] getName] {}]
+            set best ""
+            set best_miss inf
+            foreach size {BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f} {
+                set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+                $leaf swapMaster $master
+                set miss [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $latency - $mean - $aim}]
+                if {abs($miss) < abs($best_miss)} {
+                    set best $master
+                    set best_miss $miss
+                }
+            }
+            $leaf swapMaster $best
+            puts [format "balance_blocks: %s leaf %s, registers %+.1f ps from the aim" $name [$best getName] $best_miss]
+        }
+        detailed_placement
+    }
+
     if {!$routed} {
         estimate_parasitics -placement
     }
+    set mean [mean_arrival $top_registers]
     dict for {name latency} $blocks {
         set offset [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $latency - $mean}]
         if {$offset > 30.0} {
             puts [format "balance_blocks: %s registers clocked %.1f ps after the top's; the tree must reach its pin earlier" $name $offset]
         }
     }
+}
+
+# Each partition's leaf buffer and delay buffers take the threshold voltage,
+# of the three, that brings its registers nearest the aim. The flavours share
+# a footprint and pins, so the routed wires and the extraction still hold.
+proc trim_blocks {blocks aims} {
+    set mean [mean_arrival [top_register_pins $blocks]]
+    dict for {name latency} $blocks {
+        set aim [block_aim $aims $name]
+        set cells [block_chain $name]
+        set leaf [block_leaf $name]
+        if {$leaf ne ""} {
+            lappend cells $leaf
+        }
+        set flavours {}
+        foreach cell $cells {
+            set base [regsub {_ASAP7_75t_(L|R|SL)$} [[$cell getMaster] getName] {}]
+            set options {}
+            foreach vt {L R SL} {
+                set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$vt]
+                if {$master ne "NULL"} {
+                    lappend options $master
+                }
+            }
+            lappend flavours $options
+        }
+        set best {}
+        set best_miss inf
+        set choice [lrepeat [llength $cells] 0]
+        while 1 {
+            foreach cell $cells index $choice options $flavours {
+                $cell swapMaster [lindex $options $index]
+            }
+            set miss [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $latency - $mean - $aim}]
+            if {abs($miss) < abs($best_miss)} {
+                set best_miss $miss
+                set best $choice
+            }
+            # next choice, each cell counting through its flavours
+            set position 0
+            while {$position < [llength $choice] && [lindex $choice $position] == [llength [lindex $flavours $position]] - 1} {
+                lset choice $position 0
+                incr position
+            }
+            if {$position == [llength $choice]} {
+                break
+            }
+            lset choice $position [expr {[lindex $choice $position] + 1}]
+        }
+        foreach cell $cells index $best options $flavours {
+            $cell swapMaster [lindex $options $index]
+        }
+        puts [format "trim_blocks: %s registers %+.1f ps from the aim of %+.1f ps, with %s" $name $best_miss $aim \
+            [join [lmap cell $cells {[$cell getMaster] getName}] " "]]
+    }
+}
+
+proc top_register_pins {blocks} {
+    set block_pins [lmap name [dict keys $blocks] {string cat $name /clk}]
+    set pins {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {[get_full_name $pin] ni $block_pins} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc iterm_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc block_aim {aims name} {
+    dict for {pattern aim} $aims {
+        if {[string match $pattern $name]} {
+            return $aim
+        }
+    }
+    return 0.0
 }
 
 proc block_chain {name} {
@@ -334,6 +442,31 @@ proc block_chain {name} {
         lappend chain $inst
     }
     return $chain
+}
+
+# the tree's buffer that drives the partition's clock pin and nothing else
+proc block_leaf {name} {
+    set iterm [[[ord::get_db_block] findInst $name] findITerm clk]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+        return ""
+    }
+    foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {[$other isOutputSignal] && [string match clkbuf_leaf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+    }
+    return ""
+}
+
+# a chain stands ahead of the partition's leaf buffer where it has one of its own, else at the pin
+proc block_chain_end {name} {
+    set leaf [block_leaf $name]
+    if {$leaf ne ""} {
+        return [$leaf findITerm A]
+    }
+    return [[[ord::get_db_block] findInst $name] findITerm clk]
 }
 
 # partition instance and the mean register latency that its views were written with, at SS

@@ -9,4 +9,4 @@ detailed_placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}[tree_options $clock_skew]
 
 # each partition's registers with the top's, by the mean latency that its views were written with
-balance_blocks [block_latencies $block_views] BUFx4_ASAP7_75t_L
+balance_blocks [block_latencies $block_views] BUFx4_ASAP7_75t_L $block_aims

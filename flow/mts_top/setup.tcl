@@ -28,6 +28,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_skew 30
 
+# Aims of the partitions' registers against the top's own, in ps, as the flow times them with
+# the partitions' views. In flat timing the slices' registers sit 6.3 ps later than the views'
+# mean latencies say and the hub's 3.0 ps, the slices land up to 3.9 ps earlier against the top
+# at FF than at SS, and the hub 7.0 ps later, so the slices are aimed 1 ps late and the hub
+# 3.5 ps early in flat timing at SS.
+set block_aims {u_hub -6.5 u_slice* -5.3}
+
 # repair, in ps
 # Paths into and out of the partitions read up to 20 ps worse flat than through
 # the partitions' timing views, so the top repairs setup with that much in hand.

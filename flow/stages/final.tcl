@@ -30,7 +30,7 @@ global_route -start_incremental
 # the partitions' delay chains once more, on the routed tree, whose extracted wires are
 # quicker than the estimates that the chains were first sized on
 if {[llength $block_views] > 0} {
-    balance_blocks [block_latencies $block_views] BUFx4_ASAP7_75t_L 1
+    balance_blocks [block_latencies $block_views] BUFx4_ASAP7_75t_L $block_aims 1
 }
 
 # An input port that a repair of an earlier stage left driving several cells, or a cell that is
@@ -99,5 +99,15 @@ write_db $out/6_final.odb
 write_def $out/6_final.def
 
 extract_exact $rules
+if {[llength $block_views] > 0} {
+    # the trim is timed on this extraction, which timing takes only through a SPEF
+    write_spef $out/6_final_trim.spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $out/6_final_trim.spef
+    }
+    trim_blocks [block_latencies $block_views] $block_aims
+    write_db $out/6_final.odb
+    write_def $out/6_final.def
+}
 report_stage 6_final 1 {ss ff}
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $out/6_final_hold.rpt
