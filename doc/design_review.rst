@@ -170,13 +170,12 @@ Faults found after release 1.0
        back in every cycle: 1.31 copies per cycle and up to 152 cycles to the header for as long
        as pipe 0 kept sending.
      - serious
-     - A second key holds back the heads that entered no earlier than it, and no other head
-       while the keys of both FIFOs entered in consecutive cycles. Each FIFO keeps the age of
-       its newest key and the run of its newest keys that entered in consecutive cycles, which
-       give each key's age within the run and bounds outside it. A key held 32 cycles counts as
-       entered no later than every head.
-     - bench ``test=peak`` (its last phase, 4.0 copies per cycle, 18 cycles worst); slice unit
-       bench (entry order, expiry, keys outside their run); protocol model of the assign pipeline
+     - Each FIFO entry keeps the cycle in which it entered, and a second key holds back only the
+       heads that entered no earlier than it. An entry held 32 cycles counts as entered no later
+       than every head.
+     - bench ``test=peak`` (its last two phases: pipes 1 to 3 pausing after three conflicts, and
+       one conflict with every pipe sending); slice unit bench (entry order, expiry, keys after
+       idle cycles); protocol model of the assign pipeline
    * - M2
      - A reset of ``clk`` during a status transfer reloaded the shadow in every cycle while the
        ring side could still capture the request it had sampled, so a status read could return a

@@ -19,7 +19,7 @@ route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the power grid.
      - 94.77 x 94.77
      - 92.61 x 92.61
      - 8 ``fakeregfile_128x64``
-     - 61.91% at RTL freeze, 62.75% now (target 62%)
+     - 61.91% at RTL freeze, 62.79% now (target 62%)
    * - ``mts_hub``
      - 413.64 x 71.28
      - 411.48 x 69.12
@@ -34,9 +34,10 @@ route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the power grid.
 The outlines were fixed at RTL freeze. The slice is mapped at high effort, the best of four
 draws, because at the default effort it starts at 63.06% once the clock gates for the idle power
 are in, outside the 1 point that the floorplan figures allow (runs/L4-09-slice-start.rst). The
-merge order keeps ten bits of ages in each key FIFO (the interface page, section Numbering
-order), 47 flops more than at RTL freeze, and the slice ends at 67.8% after routing
-(runs/L8-01-fifo-ages.rst).
+merge order needs each FIFO entry's entry cycle, 461 flops in all (runs/L7-01-merge-status-repair.rst).
+Each body entry of the key FIFOs is written on a clock gate of its own, so its 49 flops need no
+enable mux, and the slice starts at 62.79% and ends at 67.9% after routing
+(runs/L9-01-fifo-entry-gates.rst).
 
 Utilization is the area of the cells, taps and macros over the core, counted after every flop
 has become a scan flop (``SDFHx1`` is 0.3645 um2 against 0.2916 um2 for ``DFFHQNx1``). The

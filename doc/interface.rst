@@ -316,23 +316,18 @@ The order is fixed by the slice from the two oldest keys of each pipe's FIFO:
 
 - Each FIFO is in acceptance order, and a pipe's keys always leave its FIFO in that order.
 - Keys reach a slice in acceptance order, and keys accepted in one cycle reach it in one cycle.
+  Every FIFO entry keeps the cycle in which it entered its FIFO.
 - Keys compare by ordering key, modulo 4 s: key a is older than key b when
   ``(b - a) mod 2^32`` lies in 1 to 2^31 - 1. Two heads exactly 2^31 apart, which the window
   rules out, go in pipe order.
 - The heads are ordered oldest first, and heads with equal keys in pipe order. A head is numbered
   only in a group that also numbers, ahead of it, every head before it in that order.
-- A key's age is the number of cycles since it entered its FIFO, 1 in the cycle after it
-  entered, and every age from 33 on counts as 33. Each FIFO knows the age of its newest key and
-  how many of its newest keys entered in consecutive cycles, its run. A head with m keys behind
-  it counts as m cycles older than the newest key of its FIFO. A second key counts as that old
-  too if it is in the run, and as 33 if it is not.
 - Another FIFO's second key holds a head back when the second key and its own head are both
-  strictly older than that head, and the second key counts as no younger than the head. Where
-  both are in their runs this is the entry order: a second key holds back the heads that entered
-  in the same cycle as it or later, and a second key held for more than 32 cycles every head.
-  Elsewhere a second key may also hold back a head that entered before it, but it always holds
-  back the heads that entered no earlier than it.
-- The group is the longest sequence of heads, in that order, that meets the group limits above and in
+  strictly older than that head, and the second key entered its FIFO no later than the head did
+  (in the same cycle counts as no later). The entry cycles are kept modulo 64, so a second key
+  that has been in its FIFO for more than 32 cycles counts as having entered no later than every
+  head.
+- The group is the longest run of heads, in that order, that meets the group limits above and in
   which no head is held back.
 
 Consequences that the bench checks:

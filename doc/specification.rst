@@ -149,13 +149,15 @@ Slice
    * - 6
      - S1
      - The key is in its pipe's FIFO (16 entries of flops). The FIFO's head and second entries
-       are registers. The FIFO keeps the age of its newest key (six bits, up to 33) and the
-       length of its run of newest keys that entered in consecutive cycles (four bits, up to
-       15), from which the merge takes the ages of the head and the second key.
+       are registers. Each entry keeps the six bits of the slice's entry count from the cycle in
+       which it entered, and a flag set once it has been held for 32 cycles. The count advances
+       in every cycle in which a FIFO of the slice holds or takes a key. Each body entry's key
+       and entry count are written on a clock gate of its own, which a push opens while the
+       write pointer stands at that entry.
    * - 6
      - S2
      - Merge: 18 comparisons of 32-bit keys (six head against head, twelve second against
-       head), twelve comparisons of ages (second against head), bank and session matches
+       head), twelve comparisons of entry counts (second against head), bank and session matches
        of the heads, and the longest prefix of the order (see the interface page). Taken heads
        leave their FIFOs and a credit returns for each.
    * - 7
@@ -286,14 +288,10 @@ of three, and slices and spine that may take any number of cycles. The pipeline 
 pipes, two lanes and one bank with two sessions. It is checked in two parts, the numbering with
 one key value and the merge with three key values and FIFOs two deep, because the product of
 both did not finish in five minutes. The merge part keeps the order in which the FIFO entries
-arrived, with entries of one cycle as equals. It keeps no ages, so an entry can expire between
-any two cycles, oldest first and together with the entries of its own cycle, and a key can leave
-its FIFO's run whenever a later key is in its FIFO, together with every key ahead of it. A
-second key outside its run holds back as an expired one does. A head outside its run is held
-back by every older second key that entered no later than it, and, by a free choice in each
-cycle, also by one that entered after it. This covers every age that the RTL can take for a key
-outside its run, and the expiry after 32 cycles and every earlier one. With FIFOs two deep the
-second key is the newest key, so the model never has a second key outside its run.
+arrived, with entries of one cycle as equals. It keeps no entry cycles, so an entry can expire
+between any two cycles, oldest first and together with the entries of its own cycle. This covers
+the expiry after 32 cycles and every earlier one, but not the six-bit entry count that the RTL
+compares modulo 64.
 
 .. list-table::
    :header-rows: 1
@@ -319,8 +317,6 @@ second key is the newest key, so the model never has a second key outside its ru
      - fails, as it must
    * - An expired second key holds back no head
      - fails, as it must
-   * - A head outside its run counts as expired
-     - fails, as it must
    * - A ready that stays high while I1 holds two descriptors
      - fails, as it must (I1 overflows when a load is seen in the first cycle after a drain)
 
@@ -331,12 +327,12 @@ I2, and the drain needs one quiet cycle of the two it waits.
 
 A key is numbered before a younger key of another pipe if it was accepted no later and no key ahead
 of it in its own FIFO is younger. This holds with the merge rule of the interface page, in which
-a second key holds back every head that entered no earlier than it, and may hold back more. Each
-of the four merge variants in the table breaks it in the same way. A head of key value 2 is
-numbered in one group with the head of key value 1 of another FIFO, ahead of that FIFO's second
-key of key value 1, which entered no later than the head of key value 2. In the entry-order
-variants that second key entered in the same cycle as the head, or has expired, or the head is
-outside its run.
+a second key holds back only the heads that entered no earlier than it, and an expired second key
+counts as having entered no later than every head. Each of the three merge variants in the table
+breaks it in the same way. A head of key value 2 is numbered in one group with the head of key
+value 1 of another FIFO, ahead of that FIFO's second key of key value 1, which entered no later
+than the head of key value 2. In the entry-order variants that second key entered in the same
+cycle as the head or has expired.
 
 The models leave out the resets, the ring, the configuration transfers, the drop-numbering
 option, more than two lanes, groups on two banks, the 32-bit wrap and the modulo-4 s compare.
@@ -344,11 +340,12 @@ Their counterexamples are scenarios of the block bench: the drain resume with an
 second load (``test=order``), a session left out for one to five cycles between its groups, so
 that its base comes from each forwarding distance and from the bank (``test=sessions``), and a
 second key that holds back another pipe's head (``test=sessions``). The slice unit bench has
-cases for every entry-order variant: a second key that holds back a head that entered in the
-same cycle, second keys held for more than 32 cycles, and keys outside their FIFO's run. Its
-reference model counts ages as the interface page does. ``test=sessions`` ends with the same
+cases for both entry-order variants: a second key that holds back a head that entered in the
+same cycle, and second keys held for more than 32 cycles. Its cases of keys that enter after idle
+cycles check that a later second key holds back no head. ``test=sessions`` ends with the same
 cases in the block, together with an expired head and a young second key from the FIFO body,
-through every body entry.
+through every body entry, and later second keys behind idle cycles in every pipe's FIFO of every
+slice.
 
 RTL freeze
 ----------
@@ -360,8 +357,7 @@ unless the reason is a change of behaviour that the specification then states. T
 of the slice (the interface page, section Numbering order) and the status transfer's hold after a
 reset of ``clk`` (section Register ring) are such a change: ``make lockstep`` compares the six
 bench runs whose outputs they alter (``core_reset``, ``order``, ``peak``, ``random``,
-``sessions``, ``time``) with the RTL of commit 52593eb, the latest change of the merge order,
-and the other six with the first release.
+``sessions``, ``time``) with the RTL of commit 4ceb32d, and the other six with the first release.
 The outlines fixed with it are:
 
 .. list-table::
