@@ -190,11 +190,12 @@ def register_inputs(netlist, memo, outputs):
 
 
 def main():
-    base_path, patched_path, lef_dir, lib_dir, layout_nets_path, patch_path = sys.argv[1:7]
+    base_path, patched_path, lef_dir, lib_dir, layout_nets_path, late_nets_path, patch_path = sys.argv[1:8]
     outputs = read_directions(lef_dir)
     base = Netlist(base_path, outputs)
     patched = Netlist(patched_path, outputs)
     layout_nets = set(line.strip() for line in open(layout_nets_path) if line.strip())
+    late_nets = set(line.strip() for line in open(late_nets_path) if line.strip())
 
     signatures = Signatures(read_functions(lib_dir))
     base_memo = signatures.cones(base, outputs)
@@ -205,8 +206,19 @@ def main():
     # a function that the base has, on a net that the layout still carries
     known = {}
     for net, signature in base_memo.items():
-        if net in layout_nets and net in base.driver:
-            known.setdefault(signature, net)
+        if net in layout_nets and net in base.driver and net not in late_nets:
+            known.setdefault(signature, []).append(net)
+
+    # Equal words can still hide a difference in rare states, so a base net stands in for a
+    # patched one only where their drivers are gates of the same function too.
+    def base_twin(net):
+        name, pin = patched.driver[net]
+        function = function_of(patched.cells[name][0])
+        for candidate in known.get(patched_memo.get(net), []):
+            base_name, base_pin = base.driver[candidate]
+            if function_of(base.cells[base_name][0]) == function and base_pin == pin:
+                return candidate
+        return None
 
     new = sorted(name for name in patched_registers if name not in base_registers)
     tainted = new_register_cones(patched, outputs, set(new))
@@ -240,8 +252,8 @@ def main():
         elif net in patched.driver and SEQUENTIAL.match(patched.cells[patched.driver[net][0]][0]):
             name, pin = patched.driver[net]
             result = ["pin", name, pin]
-        elif net not in tainted and patched_memo.get(net) in known:
-            result = ["net", known[patched_memo[net]]]
+        elif net not in tainted and net in patched.driver and base_twin(net) is not None:
+            result = ["net", base_twin(net)]
         elif net in patched.driver:
             name, pin = patched.driver[net]
             master, pins = patched.cells[name]

@@ -87,20 +87,19 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "direction==output"] {
 }
 set layout_nets $out/eco_layout_nets.txt
 set file [open $layout_nets w]
-set kept 0
 foreach net [$block getNets] {
-    set name [string map {\\ {}} [$net getName]]
-    if {![dict exists $late $name]} {
-        puts $file $name
-        incr kept
-    }
+    puts $file [string map {\\ {}} [$net getName]]
 }
 close $file
-puts "eco: [dict size $late] base nets with less than $eco_reuse_slack ps of setup slack are not reused, $kept are"
+set late_nets $out/eco_late_nets.txt
+set file [open $late_nets w]
+puts $file [join [dict keys $late] \n]
+close $file
+puts "eco: [dict size $late] base nets with less than $eco_reuse_slack ps of setup slack are not reused"
 
 set patch $out/eco_patch.txt
 puts [exec python3 scripts/eco_cones.py $::env(BASE_NETLIST) $::env(NETLIST) \
-    $lef_dir $lib_dir $layout_nets $patch]
+    $lef_dir $lib_dir $layout_nets $late_nets $patch]
 
 set changed {}
 set new_registers {}
