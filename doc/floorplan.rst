@@ -305,18 +305,21 @@ hold buffers that the macros' 50 ps hold time asks for (runs/L4-07-hold-buffers.
 
 At the top the partitions are sinks whose own tree delay comes from their timing views. The
 tree builder balances a partition by the earliest sink of its view, while the port budgets of
-both levels count from the mean arrival at the registers. Each partition's clock pin therefore
-gets a chain of ``BUFx4`` delay buffers beside it after the tree is built. The chain is sized so
-that the partition's mean late register latency behind its pin, written with its timing views
-(hub 322.1 ps, slice 240.2 ps at SS on the layouts of commit 52593eb), added to the late arrival at the pin gives the mean late
-arrival at the top's own registers. The extracted top tree is about 30 ps quicker than its
-estimate, so the final stage sizes the chains again on the routed tree and the extracted
-parasitics, before its repair and detailed route. A chain is rounded towards the shorter one,
-because a partition clocked late makes the top pad the hold of the pipe inputs, whose minimum
-input delay is 0. A partition that the tree clocks late cannot be mended by a chain and is
-reported by the flow. Flat, the final layouts of commit 2c1add3 clocked the hub 7.7 ps after the
-top's registers at SS, and the slices between 0.4 ps before and 6.1 ps after them
-(runs/L3-02-clock-balance.rst).
+both levels count from the mean arrival at the registers. After the tree is built, each
+partition's clock pin therefore gets a chain of ``BUFx4`` delay buffers ahead of the tree's leaf
+buffer that drives the pin alone, so that the pin keeps a strong driver and the slew that the
+partition's view assumes. The chain is sized so that the partition's mean late register latency
+behind its pin, written with its timing views (hub 322.1 ps, slice 235.2 ps at SS), added to the
+late arrival at the pin gives the mean late arrival at the top's own registers, moved by the
+partition's aim. A chain stage is 33 to 36 ps on the routed tree, so the final stage sizes the
+chains again on the routed tree, then sizes each leaf from ``BUFx8`` to ``BUFx16f``, and after
+its extraction gives the leaf and the chain's buffers the threshold voltage (L, R or SL, one
+footprint) that brings the registers nearest the aim. The aims carry what flat timing reads
+beyond the views: the slices' registers sit 6.3 ps later flat than the flow's timing says and the
+hub's 3.0 ps, and against the top the slices land up to 3.9 ps earlier at FF than at SS and the
+hub 7.0 ps later. The slices are therefore aimed 1 ps late and the hub 3.5 ps early in flat
+timing at SS (runs/L9-02-partition-clock-trim.rst). A partition that the tree clocks late cannot
+be mended by a chain and is reported by the flow.
 
 After the tree the constraints are read again with the tree built, so that the port budgets count
 from the mean clock arrival, and setup and hold are repaired at SS and FF together. The partitions

@@ -9,9 +9,9 @@ used. Port formats and register behaviour are in the interface page, timing budg
 constraints page and the layout in the floorplan page.
 
 Each figure names the run record or README results row that it comes from, and the commit of the
-layouts measured. Every level of both revisions gives SIGNOFF PASS with the release bars; of the
-project's own checks, the clock spread at FF misses its 5 ps, so the design is not signed off
-against that check (section Sign-off status).
+layouts measured. Every level of both revisions gives SIGNOFF PASS with the release bars. Of the
+project's own checks, the idle power misses its 15%, so the design is not signed off against
+that check (section Sign-off status).
 
 Hand-off views
 --------------
@@ -96,8 +96,8 @@ Block ports
 -----------
 
 Every port budget counts from the mean clock arrival at the level's own registers. At the top
-that is the mean late arrival of ``clk`` at the top's registers, 453.7 ps after the ``clk`` pin at
-SS in the final stage of the top's layout of commit 52593eb. Every input is taken as driven by a
+that is the mean late arrival of ``clk`` at the top's registers, 486.1 ps after the ``clk`` pin at
+SS in the final stage of the top's layout of commit e587235. Every input is taken as driven by a
 ``BUFx2_ASAP7_75t_L`` and every output as loading 5 fF. Minimum delays are 0.
 
 .. list-table:: Ports of ``mts_top`` (pins as placed in the layout, the same since commit 6b19f75)
@@ -258,10 +258,10 @@ because the flat design launches from the top's registers earlier than a partiti
 assumes. Between two ring nodes the top's wire has 822 ps of the 8 ns ring cycle.
 
 The top meets these budgets as follows. Its sign-off timing, with each partition as its Liberty
-view, gives +4.6 ps of setup slack at SS and +5.9 ps of hold slack at FF (record S8, release
-1.0.2). Flat timing of the three levels, with their final netlists and the sign-off's parasitics
-stitched across the partitions' pins, gives setup at SS +4.1 ps and hold at FF +5.9 ps in the
-``func`` mode and +393.8 ps of setup and +11.9 ps of hold in the ``shift`` mode (record S8).
+view, gives +21.6 ps of setup slack at SS and +5.1 ps of hold slack at FF (record S9, release
+1.0.3). Flat timing of the three levels, with their final netlists and the sign-off's parasitics
+stitched across the partitions' pins, gives setup at SS +21.1 ps and hold at FF +5.1 ps in the
+``func`` mode and +359.6 ps of setup and +8.5 ps of hold in the ``shift`` mode (record S9).
 
 Clock latencies and delay chains
 --------------------------------
@@ -283,55 +283,73 @@ mean late latency of its ``clk`` registers behind its clock pin:
      - 192.3
      - final layout of commit e789124 (unchanged since)
    * - ``mts_slice``, base
-     - 240.2
-     - 178.1
-     - 143.1
-     - final layout of commit 52593eb
+     - 235.2
+     - 175.3
+     - 141.2
+     - final layout of commit ebf047d
    * - ``mts_slice``, ECO
-     - 240.2
-     - 178.1
-     - 143.1
-     - ECO stage on that layout (run ECO-5)
+     - 235.2
+     - 175.3
+     - 141.2
+     - ECO stage on that layout (run ECO-6)
 
 The top's tree builder balances a partition by the earliest sink of its view, while the budgets
 count from the mean at the registers. The top therefore hangs each partition's ``clk`` pin on its
-tree by the SS latency above. After the top's tree is built, each pin gets a chain of
-``BUFx4_ASAP7_75t_L`` delay buffers beside it, so that the late arrival at the pin plus the
-partition's latency equals the mean late arrival at the top's own registers. The final stage
-sizes the chains again on the routed tree with extracted parasitics, and rounds each towards the
-shorter chain (the floorplan page, section Clock trees).
+tree by the SS latency above. After the top's tree is built, each pin's own leaf buffer gets a
+chain of ``BUFx4`` delay buffers ahead of it, so that the late arrival at the pin plus the
+partition's latency equals the mean late arrival at the top's own registers, moved by the
+partition's aim. The final stage sizes the chains again on the routed tree, sizes each leaf, and
+after its extraction gives the leaf and the chain the threshold voltage that brings the
+partition nearest its aim (the floorplan page, section Clock trees). The aims, -6.5 ps for the hub
+and -5.3 ps for the slices in the flow's timing with the views, carry what flat timing reads
+beyond the views.
 
-.. list-table:: Delay chains of the top, final stage of commit 52593eb, late arrivals at SS
+.. list-table:: Partition clocks of the top, final stage of commit e587235
    :header-rows: 1
 
    * - Partition
-     - Chain
-     - Partition's registers (ps)
-     - Top's registers, mean (ps)
+     - Chain and leaf
+     - Flow's timing with the views, against the top's mean at SS (ps)
    * - ``u_hub``
-     - none, the pin is on a leaf buffer of its own
-     - 443.8
-     - 453.7
+     - none, ``BUFx8_ASAP7_75t_L`` leaf
+     - -4.5
    * - ``u_slice0``
-     - none
-     - 442.0
-     - 453.7
+     - ``BUFx4_ASAP7_75t_SL``, ``BUFx10_ASAP7_75t_L`` leaf
+     - -6.8
    * - ``u_slice1``
-     - none
-     - 436.9
-     - 453.7
+     - ``BUFx4_ASAP7_75t_L``, ``BUFx10_ASAP7_75t_L`` leaf
+     - -3.8
    * - ``u_slice2``
-     - none
-     - 436.7
-     - 453.7
+     - ``BUFx4_ASAP7_75t_L``, ``BUFx10_ASAP7_75t_L`` leaf
+     - -3.2
    * - ``u_slice3``
-     - none
-     - 442.8
-     - 453.7
+     - ``BUFx4_ASAP7_75t_SL``, ``BUFx10_ASAP7_75t_L`` leaf
+     - -7.4
 
-The clock-tree stage left one delay buffer at the hub's pin. On the routed tree it made the hub
-20.1 ps late, so the final stage took it out, and every partition's registers now fall within
-17 ps before the top's mean without a chain.
+In flat timing the partitions' registers sit within 5 ps of the top's own at both corners
+(``make clock-spread`` on the runs of record S9):
+
+.. list-table:: Partition mean less the top's own mean in flat timing (ps)
+   :header-rows: 1
+
+   * - Corner
+     - ``u_hub``
+     - ``u_slice0``
+     - ``u_slice1``
+     - ``u_slice2``
+     - ``u_slice3``
+   * - SS
+     - -2.95
+     - -2.26
+     - +0.34
+     - +0.37
+     - -3.67
+   * - FF
+     - +1.81
+     - -0.30
+     - -1.17
+     - -4.50
+     - -4.91
 
 The chains are part of the top's netlist and layout. The partitions' ``ring_clk`` pins hang on
 leaf buffers of the top's ``ring_clk`` tree, without chains.
@@ -399,35 +417,36 @@ points down, and the chip's own drop to those points comes on top of it.
      - Run
    * - ``mts_top``
      - 2%
-     - 1.13
-     - 0.88
-     - record S8
+     - 0.99
+     - 0.84
+     - record S9
    * - ``mts_hub``
      - 1%
      - 0.74
      - 0.78
-     - record S8
+     - record S9
    * - ``mts_slice``
      - 1%
-     - 0.48
-     - 0.50
-     - record S8
+     - 0.43
+     - 0.43
+     - record S9
    * - largest sum along a path (top and hub)
      - 3%
-     - 1.87
-     - 1.65
-     - ``make ir-sum`` on the runs of record S8
+     - 1.73
+     - 1.62
+     - ``make ir-sum`` on the runs of record S9
 
-The power at the sustained workload, at TT with extracted parasitics, is 220.5 mW for the whole
-block, 98.5 mW for the hub and 28.5 mW for each slice (record S8). The macros' clock power in these
+The power at the sustained workload, at TT with extracted parasitics, is 214.9 mW for the whole
+block, 98.5 mW for the hub and 27.1 mW for each slice (record S9). The macros' clock power in these
 figures is counted from their typical model, so they are estimates.
 
 The data sheet quotes idle power. Idle standard-cell power, with the clocks running and no
-copies, is 12.7% of the standard-cell power at the sustained workload, against a limit of 15%
-(``make idle-power`` on the layouts of record S8). The
+copies, is 16.3% of the standard-cell power at the sustained workload, against a limit of 15%,
+which it misses (``make idle-power`` on the layouts of record S9). Each slice's FIFO body entries
+have clock gates on the free clock, whose clock pins and feeding tree toggle in idle. The
 figure leaves out the SRAM macros and, at the top, the partitions.
 
-.. list-table:: Idle and workload standard-cell power at TT (record S8)
+.. list-table:: Idle and workload standard-cell power at TT (record S9)
    :header-rows: 1
 
    * - Level
@@ -435,21 +454,21 @@ figure leaves out the SRAM macros and, at the top, the partitions.
      - Workload (mW)
      - Ratio
    * - ``mts_slice``, each
-     - 0.515
-     - 7.91 to 8.00
-     - 6.4 to 6.5%
+     - 0.899
+     - 6.71 to 6.77
+     - 13.3 to 13.4%
    * - ``mts_hub``
      - 4.919
      - 30.760
      - 16.0%
    * - ``mts_top``, own cells
-     - 2.018
-     - 8.019
-     - 25.2%
+     - 2.272
+     - 8.343
+     - 27.2%
    * - block
-     - 8.997
-     - 70.632
-     - 12.7%
+     - 10.787
+     - 66.096
+     - 16.3%
 
 Scan
 ----
@@ -482,7 +501,7 @@ the scan flops have only an inverted output.
      - slice s
      - 0 to 5
      - ``clk``
-     - 792 on chain 0, 793 on chains 1 to 5
+     - 861 on chain 0, 862 on chains 1 to 5
    * - 46 + 7s
      - slice s
      - 6
@@ -499,9 +518,9 @@ the scan flops have only an inverted output.
      - ``ring_clk``
      - 82
 
-The chains in the table are those stitched in the final layouts of commit 52593eb. The longest
-chain has 917 flops, and every one of the 74 chains shifts in simulation (``make chain-lengths``
-and ``make scan-shift`` on those layouts, record S8).
+The chains in the table are those stitched in the final layouts of commit e587235 (the slice's of
+commit ebf047d). The longest chain has 917 flops, and every one of the 74 chains shifts in
+simulation (``make chain-lengths`` and ``make scan-shift`` on those layouts, record S9).
 
 Timing results
 --------------
@@ -514,21 +533,21 @@ Timing results
      - ECO revision
      - Run
    * - Setup slack at SS, ``func``
-     - slice +19.7 ps, hub +29.5 ps, top +4.6 ps
-     - slice +14.9 ps, top +4.6 ps
-     - record S8, sign-off of each configuration with ``--release``
+     - slice +24.1 ps, hub +29.5 ps, top +21.6 ps
+     - slice +15.1 ps, top +21.6 ps
+     - record S9, sign-off of each configuration with ``--release``
    * - Hold slack at FF, ``func``
-     - slice +11.6 ps, hub +5.1 ps, top +5.9 ps
-     - slice +11.6 ps, top +5.9 ps
+     - slice +11.6 ps, hub +5.1 ps, top +5.1 ps
+     - slice +11.6 ps, top +5.1 ps
      - as above
    * - Flat timing, ``func``
-     - setup at SS +4.1 ps and hold at FF +5.9 ps
-     - setup at SS +4.0 ps, hold at FF +5.9 ps
-     - ``make flat-timing`` on the runs of record S8
+     - setup at SS +21.1 ps and hold at FF +5.1 ps
+     - setup at SS +15.1 ps, hold at FF +5.1 ps
+     - ``make flat-timing`` on the runs of record S9
    * - Assign loop in one cycle, setup slack at SS
-     - +38.9 ps
-     - +38.9 ps
-     - ``make loop-slack`` on the slice's run of record S8
+     - +33.7 ps
+     - +33.7 ps
+     - ``make loop-slack`` on the slice's run of record S9
 
 The assign loop is closed in one cycle without an exception, and its figure is the slack of the
 loop's worst path in the slice's sign-off timing.
@@ -541,10 +560,11 @@ Sign-off status
 ---------------
 
 Every configuration gives SIGNOFF PASS in the sign-off command's whole run with the release bars
-(record S8, release 1.0.2), on the layouts of commit 52593eb and the hub's of commit e789124. Of
-the project's own checks, every one passes but the clock spread, which misses its 5 ps at the
-slices (up to 11.6 ps at SS and 12.4 ps at FF, listed in ``signoff/pending``), so the design is
-not signed off against that check. The hand-off manifest names the run of every file.
+(record S9, release 1.0.3), on the layouts of commit e587235, the slice's of commit ebf047d and
+the hub's of commit e789124. Of the project's own checks, every one passes on the same runs, the
+clock spread among them, but the idle power, which is 16.3% of the workload's against 15% and is
+listed in ``signoff/pending``, so the design is not signed off against that check. The hand-off
+manifest names the run of every file.
 
 ECO revision
 ------------
@@ -573,28 +593,28 @@ top's delay chains stay as they are.
      - reads and writes as a plain bit, no effect
      - ``DROP_NUMBERING``
      - interface page
-   * - Flops on slice chain 0 (top ports 40, 47, 54, 61)
-     - 792
-     - 793, with the new flop ``u_control.drop_numbering``
-     - ECO-5, on the base of commit 52593eb
+   * - Flops on slice chain 1 (top ports 41, 48, 55, 62)
+     - 862
+     - 863, with the new flop ``u_control.drop_numbering``
+     - ECO-6, on the base of commit ebf047d
    * - Slice cells added, removed, moved, resized
      -
-     - 77, 14, 0, 11
-     - ECO-5
+     - 118, 13, 0, 0
+     - ECO-6
    * - Slice setup at SS, hold at FF
-     - +19.7 ps, +11.6 ps
-     - +14.9 ps, +11.6 ps
-     - record S8
+     - +24.1 ps, +11.6 ps
+     - +15.1 ps, +11.6 ps
+     - record S9
    * - Assign loop setup slack at SS
-     - +38.9 ps
-     - +38.9 ps
-     - record S8
+     - +33.7 ps
+     - +33.7 ps
+     - record S9
    * - Idle standard-cell power
-     - 12.7%
-     - 12.7% with the new bit clear, 12.7% with it set
-     - ``make eco-own-checks``, record S8
+     - 16.3%
+     - 16.3% with the new bit clear, 16.3% with it set
+     - ``make eco-own-checks``, record S9
 
 The ECO revision needs the lower bound on ``ring_clk`` for a reason of its own: the slice's
 ``init_done`` does not wait for its own configuration reload, and the reload must reach the core
 before the first group is numbered (the specification, section Drop numbering). Test patterns of the slice differ between the revisions
-because of the new flop on chain 0.
+because of the new flop on chain 1.

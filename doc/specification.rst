@@ -266,7 +266,10 @@ leaf gates are the exceptions, each placed beside its registers: the I1 skid ent
 the port's valid and the registered ready, and the time-of-day port registers, enabled by
 ``tod_load``. Each leaves about 330 ps of the port's budget for the enable.
 
-In a slice the occupancy registers of each key FIFO share its root gate, and the stage valids,
+In a slice the occupancy registers of each key FIFO share its root gate, and each of its 14 body
+entries has a gate of its own on the free clock, enabled by a push while the write pointer stands
+at that entry from the port's valid and the slice bits of its data. These 56 gates' clock pins
+toggle in idle. The stage valids,
 the event counter and the bank initialization counter have gates of their own. With no key in
 flight the only slice registers on the free core clock are the group valids, the FIFO credits,
 the reset synchronizers and the core side of the two crossings. Each SRAM macro has one gate on
@@ -381,7 +384,7 @@ The outlines fixed with it are:
      - 87,209
 
 The top is a 1.99:1 rectangle. The floorplan page derives the outlines. The levels as laid out
-for release 1.0.2 (record S8, layouts of commit 52593eb, the hub's of commit e789124):
+for release 1.0.3 (record S9, layouts of commit e587235, the hub's of commit e789124):
 
 .. list-table::
    :header-rows: 1
@@ -393,11 +396,11 @@ for release 1.0.2 (record S8, layouts of commit 52593eb, the hub's of commit e78
      - Power at TT
      - Longest chain
    * - ``mts_slice``
-     - 20,397, 4,883
-     - 62.75%, 67.8%
-     - +19.7 ps, +11.6 ps (assign loop +38.9 ps)
-     - 28.5 mW
-     - 793
+     - 18,857, 5,297
+     - 62.79%, 67.9%
+     - +24.1 ps, +11.6 ps (assign loop +33.7 ps)
+     - 27.1 mW
+     - 862
    * - ``mts_hub``
      - 73,007, 36,179
      - 64.09%, 70.8%
@@ -405,8 +408,8 @@ for release 1.0.2 (record S8, layouts of commit 52593eb, the hub's of commit e78
      - 98.5 mW
      - 917
    * - ``mts_top``
-     - 8,179, 3,583 (own cells)
+     - 8,148, 3,583 (own cells)
      - 78.2%, 78.9%
-     - +4.6 ps, +5.9 ps
-     - 220.5 mW (block)
+     - +21.6 ps, +5.1 ps
+     - 214.9 mW (block)
      - 701

@@ -115,3 +115,13 @@ S8,2026-12-25,mts_hub,signoff,29.5,0.0,5.1,,0,29484,release 1.0.2: SIGNOFF PASS 
 S8,2026-12-25,mts_top,signoff,4.6,0.0,5.9,,0,87209,release 1.0.2: SIGNOFF PASS with --release; drop 1.13%/0.88%; block 220.5 mW; ir-sum largest 1.87%; flat func SS +4.1 FF hold +5.9; clock spread slices up to 11.6 ps SS 12.4 ps FF (pending)
 S8,2026-12-25,mts_slice_eco,signoff,14.9,0.0,11.6,,0,8981,release 1.0.2: SIGNOFF PASS with --release; 77 cells added or moved; mutants 30/30 and 17/20
 S8,2026-12-25,mts_top_eco,signoff,4.6,0.0,5.9,,0,87209,release 1.0.2: SIGNOFF PASS with --release; block 220.6 mW; mutants 29/30 and 17/20
+L9-01,2026-12-25,mts_slice,final,23.0,0.0,11.6,,0,4907,FIFO entry cycles on a clock gate for each body entry (ebf047d): 18857 cells 5297 flops; start 62.79% final 67.91%; flow's figures
+L9-01,2026-12-25,mts_slice_eco,final,-8.9,-9.1,11.7,,0,,ECO stage of ec21ec5 on the new base: cones tap a late base net; 82 added 13 removed 7 moved 14 resized; flow's figures
+L9-01,2026-12-25,mts_slice_eco,final,2.5,0.0,11.7,,0,,ECO-6 (a5757f5): base nets reused only with 280 ps of slack and behind a gate of the same function; 118 added 13 removed 0 moved 0 resized; flow's figures
+L9-02,2026-12-25,mts_top,final,16.9,0.0,3.3,,0,,trial 1: chains ahead of the leaf and a threshold-voltage trim; sign-off timing group; flat clock spread SS hub -7.62 FF slice2 -6.09 (miss)
+L9-02,2026-12-25,mts_top,final,21.6,0.0,5.1,,0,,trial 2 (e587235): leaf sizes too; sign-off timing group; flat clock spread within 5 ps at SS and FF (largest -4.91 at FF)
+S9,2026-12-25,mts_slice,signoff,24.1,0.0,11.6,,0,8981,release 1.0.3: SIGNOFF PASS with --release; drop 0.43%/0.43%; 27.1 mW; mutants 30/30 and 17/20; start 62.79% final 67.91%
+S9,2026-12-25,mts_hub,signoff,29.5,0.0,5.1,,0,29484,release 1.0.3: SIGNOFF PASS with --release (layout of e789124; bench of a4be08c); drop 0.74%/0.78%; 98.5 mW; mutants 27/30 and 20/20
+S9,2026-12-25,mts_top,signoff,21.6,0.0,5.1,,0,87209,release 1.0.3: SIGNOFF PASS with --release; drop 0.99%/0.84%; block 214.9 mW; flat func SS +21.1 FF hold +5.1; clock spread within 5 ps (largest -4.91 FF); idle 16.3% (pending)
+S9,2026-12-25,mts_slice_eco,signoff,15.1,0.0,11.6,,0,8981,release 1.0.3: SIGNOFF PASS with --release (second run; the first failed record on excepted_endpoints); 118 cells added or moved; mutants 30/30 and 17/20
+S9,2026-12-25,mts_top_eco,signoff,21.6,0.0,5.1,,0,87209,release 1.0.3: SIGNOFF PASS with --release; block 215.0 mW; mutants 29/30 and 18/20

@@ -36,19 +36,19 @@ mts_slice,bench_peak_latency_cycles,17
 mts_slice,bench_single_slice_copies_per_cycle,1
 mts_slice,bench_workload_end_ns,2304
 mts_slice,bench_workload_start_ns,452
-mts_slice,cell_area_um2,3519.5
+mts_slice,cell_area_um2,3530.81
 mts_slice,core_area_um2,8576.61
 mts_slice,die_area_um2,8981.35
-mts_slice,excepted_endpoints,12084
+mts_slice,excepted_endpoints,2992
 mts_slice,exceptions,14
-mts_slice,hold_slack_ns,0.011625
+mts_slice,hold_slack_ns,0.011627
 mts_slice,max_delays_ns,0.7407
 mts_slice,period_ns,0.7407
-mts_slice,power_mw,28.5377
-mts_slice,setup_slack_ns,0.019672
-mts_slice,synth_cells,20389
-mts_slice,timed_endpoints,21512
-mts_slice,wire_length_um,206344
+mts_slice,power_mw,27.0593
+mts_slice,setup_slack_ns,0.024131
+mts_slice,synth_cells,18849
+mts_slice,timed_endpoints,23282
+mts_slice,wire_length_um,207770
 mts_slice_eco,bench_conflict_copies_per_cycle,4
 mts_slice_eco,bench_conflict_latency_cycles,18
 mts_slice_eco,bench_copies_per_cycle,4
@@ -63,20 +63,20 @@ mts_slice_eco,bench_peak_latency_cycles,17
 mts_slice_eco,bench_single_slice_copies_per_cycle,1
 mts_slice_eco,bench_workload_end_ns,2304
 mts_slice_eco,bench_workload_start_ns,452
-mts_slice_eco,cell_area_um2,3524.72
-mts_slice_eco,cells_added_or_moved,77
+mts_slice_eco,cell_area_um2,3538.36
+mts_slice_eco,cells_added_or_moved,117
 mts_slice_eco,core_area_um2,8576.61
 mts_slice_eco,die_area_um2,8981.35
-mts_slice_eco,excepted_endpoints,12088
+mts_slice_eco,excepted_endpoints,2996
 mts_slice_eco,exceptions,14
-mts_slice_eco,hold_slack_ns,0.011625
+mts_slice_eco,hold_slack_ns,0.011627
 mts_slice_eco,max_delays_ns,0.7407
 mts_slice_eco,period_ns,0.7407
-mts_slice_eco,power_mw,28.5465
-mts_slice_eco,setup_slack_ns,0.014934
-mts_slice_eco,synth_cells,20485
-mts_slice_eco,timed_endpoints,21516
-mts_slice_eco,wire_length_um,207075
+mts_slice_eco,power_mw,27.0777
+mts_slice_eco,setup_slack_ns,0.014602
+mts_slice_eco,synth_cells,18801
+mts_slice_eco,timed_endpoints,23286
+mts_slice_eco,wire_length_um,208734
 mts_top,bench_conflict_copies_per_cycle,4
 mts_top,bench_conflict_latency_cycles,18
 mts_top,bench_copies_per_cycle,4
@@ -89,19 +89,19 @@ mts_top,bench_peak_latency_cycles,17
 mts_top,bench_single_slice_copies_per_cycle,1
 mts_top,bench_workload_end_ns,2304
 mts_top,bench_workload_start_ns,452
-mts_top,cell_area_um2,2129.18
+mts_top,cell_area_um2,2169.55
 mts_top,core_area_um2,85772.4
 mts_top,die_area_um2,87208.9
 mts_top,excepted_endpoints,48
 mts_top,exceptions,9
-mts_top,hold_slack_ns,0.005916
+mts_top,hold_slack_ns,0.005146
 mts_top,max_delays_ns,0.7407
 mts_top,period_ns,0.7407
-mts_top,power_mw,220.549
-mts_top,setup_slack_ns,0.004601
-mts_top,synth_cells,8179
+mts_top,power_mw,214.945
+mts_top,setup_slack_ns,0.021649
+mts_top,synth_cells,8148
 mts_top,timed_endpoints,22409
-mts_top,wire_length_um,323502
+mts_top,wire_length_um,328319
 mts_top_eco,bench_conflict_copies_per_cycle,4
 mts_top_eco,bench_conflict_latency_cycles,18
 mts_top_eco,bench_copies_per_cycle,4
@@ -116,16 +116,16 @@ mts_top_eco,bench_peak_latency_cycles,17
 mts_top_eco,bench_single_slice_copies_per_cycle,1
 mts_top_eco,bench_workload_end_ns,2304
 mts_top_eco,bench_workload_start_ns,452
-mts_top_eco,cell_area_um2,2129.18
+mts_top_eco,cell_area_um2,2169.55
 mts_top_eco,core_area_um2,85772.4
 mts_top_eco,die_area_um2,87208.9
 mts_top_eco,excepted_endpoints,48
 mts_top_eco,exceptions,9
-mts_top_eco,hold_slack_ns,0.005916
+mts_top_eco,hold_slack_ns,0.005146
 mts_top_eco,max_delays_ns,0.7407
 mts_top_eco,period_ns,0.7407
-mts_top_eco,power_mw,220.585
-mts_top_eco,setup_slack_ns,0.004601
-mts_top_eco,synth_cells,8179
+mts_top_eco,power_mw,215.019
+mts_top_eco,setup_slack_ns,0.021649
+mts_top_eco,synth_cells,8148
 mts_top_eco,timed_endpoints,22409
-mts_top_eco,wire_length_um,323502
+mts_top_eco,wire_length_um,328319
