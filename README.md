@@ -30,6 +30,7 @@ What stays open is listed at the end.
 | 1.0 | e0fbce5 | S5 (runs/S5-release.rst), S6 (runs/S6-make-signoff.rst) | `git checkout b2234cd && make -j2 signoff SIGNOFF_FLAGS=--release` |
 | 1.0.1 | 52e0a51 | S7 (runs/S7-release.rst) | `git checkout 52e0a51 && make -j2 signoff SIGNOFF_FLAGS=--release` |
 | 1.0.2 | b4dc819 | S8 (runs/S8-release.rst) | `git checkout b4dc819 && make -j2 signoff SIGNOFF_FLAGS=--release` |
+| 1.0.3 | dd875f8 | S9 (runs/S9-release.rst) | `git checkout dd875f8 && make -j2 signoff SIGNOFF_FLAGS=--release` |
 
 Commit b2234cd holds the layout inputs of release 1.0 unchanged and the Makefile with which
 `make signoff` runs as one command. At e0fbce5 itself, make the layouts and the runs first and the
