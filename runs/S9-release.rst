@@ -14,7 +14,9 @@ The layout scripts of commit e587235 change files that every level's stage keys 
 clock procedures and the final stage), although the slice's and the hub's stages do not use what
 changed. The slice and the hub were therefore not laid out again after that commit: the top and
 the ECO revision were made with make's ``-o`` on the partitions' stage keys, and so were the own
-checks. A build from a clean checkout lays every level out with the committed scripts.
+checks. ``make ci`` in a clean clone of commit abb7ff1 passed all 42 steps in 46 min and laid every level
+out with the committed scripts: the final DEFs of the slice, the hub, the top and the ECO slice
+equal those signed off here.
 
 The figures of runs/signoff.csv were recorded by runs of their own with ``--record``: the slice's
 and the ECO slice's with ``--only size,placement,routing,power,slack,sdc,constrained,exceptions``,

@@ -247,10 +247,10 @@ gathered 66 files, with every one of the five runs saying PASS.
   hub's two largest classes are its result inputs, which carry the flat hold budget, and scan
   hops between clock leaves on different branches of the tree (runs/L4-07-hold-buffers.rst).
 - The partitions' layouts of this release were made before commit e587235, which changed the
-  common clock procedures and the final stage that their stage keys read, and were not made
-  again: the top, the ECO revision and the own checks ran with make's `-o` on their keys. The
-  slice laid out again in a scratch folder with the scripts of that commit gave the same final
-  DEF; the hub's was not made again (record S9).
+  common clock procedures and the final stage that their stage keys read: the top, the ECO
+  revision and the own checks ran with make's `-o` on their keys. `make ci` in a clean clone of
+  commit abb7ff1 (42 of 42 steps passed) laid every level out again with the committed scripts
+  and gave the same final DEFs of the slice, the hub, the top and the ECO slice (record S9).
 - In the slice unit bench and the four-state run a crossing monitor's error fails the run
   through the simulator's exit status only, while the bench's verdict line still reads pass
   (runs/L7-01-merge-status-repair.rst).
